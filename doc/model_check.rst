@@ -1,0 +1,365 @@
+Model check of the move and replay rules
+========================================
+
+The slice moves entries while it serves lookups, so the insert engine, the
+bank arbitration, the fence and the replay queue were model-checked in Murphi
+before their RTL was written. We keep two models in ``model/murphi``:
+
+* ``flt_messages.m`` is a model of the messages. The engine sends window
+  reads, entry reads and writes, and bitmap reads and writes to the memories
+  through one request slot and gets one response each. Every engine state
+  names the response it expects, and any other message is an error. Lookups
+  arrive, pass the fence, enter the replay queue when held, replay in order
+  and read their window in one step between two memory accesses. The order of
+  events is free, so every interleaving of lookups and engine messages is
+  explored.
+* ``flt_pipeline.m`` is a cycle-level model of the slice. One rule is one
+  clock cycle, with the lookup arrival and the update request as inputs. It
+  holds the table, the hop bitmaps, the engine registers, the move-in-flight
+  registers seen by the fence, the input storage and the replay queue. It has
+  only the stalls and bypasses of the specification: the engine wins every
+  cycle in which it uses the banks, the replay head goes ahead of the input
+  head, a held input head enters the queue or stalls when the queue is full,
+  and the engine bypasses its own bitmap write.
+
+``make model`` runs ``model/murphi/run.sh``, which builds every variant with
+rumur, compiles it with ``cc -O2 -mcx16`` and runs it on 4 threads with a
+limit of 280 s. It prints the state count and the result of each variant and
+exits non-zero when a variant that must pass fails, a variant that must fail
+does not report its expected error, or any variant fails to build, times out
+or prints no state count. ``run.sh design`` and ``run.sh mutants`` run one
+half.
+
+Scaled size
+-----------
+
+Both models use the same scaled slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Design
+     - Model
+   * - Buckets
+     - 2,048
+     - 8
+   * - Banks (one bucket of a window each)
+     - 8
+     - 2
+   * - Neighbourhood
+     - 8
+     - 2
+   * - Probe range
+     - 32 (four windows)
+     - 4 (two windows)
+   * - Keys
+     - any
+     - 4, with fixed homes
+   * - Flow index values
+     - 32,768
+     - 2
+   * - Replay queue
+     - ``RQ_DEPTH`` (4 to 12)
+     - 1
+   * - Input storage
+     - ``IN_DEPTH`` (8)
+     - 1
+   * - Lookups in flight
+     - many
+     - 1 (messages), 1 in storage and 1 queued (pipeline)
+
+Bank b of the model is bucket b mod 2 and its row is b div 2, so the base
+fence compares rows of two buckets as the design compares rows of eight. All
+bucket arithmetic is modulo 8.
+
+This is the smallest table in which four keys give every case that we had to
+reach. A chain of two moves needs at least 2H-1 occupied buckets between the
+home and the free bucket, so with a neighbourhood of 2 it needs three stored
+keys and the one being inserted. The homes are fixed in three start states.
+
+* Homes 6, 6, 7, 0. Inserting the keys in that order and then the second key
+  with home 6 gives a two-move chain across the wrap (bucket 0 moves to 1,
+  then bucket 7 moves to 0).
+* Homes 6, 6, 6, 0. The fourth insert moves one entry and then finds no
+  candidate, so the failed-chain rule runs after a move.
+* Homes 7, 7, 0, 1. The second bitmap read of a chain falls in the row that
+  the first move writes, in the same cycle.
+
+Every one of these is a ``cover`` property, and rumur fails a run in which a
+cover is never reached. The covers are: a lookup held by a move, an input
+head stalled behind a full queue (pipeline), the second move of a chain, a
+move across the wrap, a failed chain after a move, and a bitmap row read in
+the cycle in which it is written (pipeline). Idle fields are undefined so
+that they do not multiply the states.
+
+Properties
+----------
+
+A key is present from the cycle of its new-entry bank write to the cycle of
+its invalidation. These points are also where a lookup's presence flags are
+cleared. Both models check the following.
+
+* Every present key has a valid copy within its window, and every valid copy
+  lies within the neighbourhood of its home.
+* No valid copy exists of an absent key, and every copy holds the flow index
+  of the key's last insert.
+* When the engine is idle, each key is valid in exactly one bucket, its home
+  bit is set, and every set hop bit points at a bucket that holds a key of
+  that home.
+* No engine write destroys the last valid copy of a present key, except the
+  invalidation of a delete.
+* A lookup never misses a key that was present for its whole flight and
+  returns that key's flow index, and it never hits a key that was absent for
+  its whole flight.
+* A move is in flight only inside a displacement step, and at most one is in
+  flight.
+* The engine selects its candidate from the current bitmap (pipeline). A
+  stale bitmap read only shows as an insert that fails without cause, so the
+  table invariants alone would not catch it.
+* Deadlock: rumur's own check (a state with no successor) and a liveness
+  property, from every state the slice can reach a state with the engine
+  idle and no lookup waiting. The pipeline model also fails when a lookup
+  waits in input storage or in the replay queue for 15 cycles.
+* Unexpected messages (messages model): a response that the engine's state
+  does not expect, a response while the engine is idle, or a request that the
+  memories do not serve is an error.
+
+Results
+-------
+
+The figures come from one run of ``model/murphi/run.sh all`` with rumur
+2025.02.02 on 4 threads, on the working tree of 2026-12-22 before the models
+were committed. The whole run took 3 min 44 s. A failing variant stops at
+its first error, and which error the threads reach first varies, so its
+state count changes from run to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Fence
+     - Rule changed
+     - States
+     - Seconds
+     - Result
+   * - ``messages_base``
+     - base
+     - none
+     - 3,175,504
+     - 21.3
+     - pass
+   * - ``messages_narrow``
+     - narrow
+     - none
+     - 3,128,560
+     - 19.4
+     - pass
+   * - ``messages_nofence``
+     - none
+     - none
+     - 2,664,400
+     - 17.8
+     - pass
+   * - ``pipeline_base``
+     - base
+     - none
+     - 562,736
+     - 16.8
+     - pass
+   * - ``pipeline_narrow``
+     - narrow
+     - none
+     - 556,592
+     - 16.4
+     - pass
+   * - ``pipeline_nofence``
+     - none
+     - none
+     - 529,008
+     - 15.7
+     - pass
+   * - ``messages_no_r2``
+     - base
+     - no failed-chain invalidation
+     - 312,800
+     - 1.0
+     - fails: idle table, one copy (C1)
+   * - ``messages_clear_nofence``
+     - none
+     - source cleared at its read
+     - 37,689
+     - 0.1
+     - fails: lookup missed a present key (C2)
+   * - ``messages_clear_base``
+     - base
+     - source cleared at its read
+     - 3,220,912
+     - 21.1
+     - pass
+   * - ``messages_clear_narrow``
+     - narrow
+     - source cleared at its read
+     - 3,173,584
+     - 20.1
+     - pass
+   * - ``pipeline_no_r2``
+     - base
+     - no failed-chain invalidation
+     - 92,057
+     - 0.8
+     - fails: idle table, one copy (C1)
+   * - ``pipeline_no_bypass``
+     - base
+     - no bitmap bypass
+     - 63,020
+     - 0.9
+     - fails: engine acts on a stale bitmap (C3)
+   * - ``pipeline_clear_nofence``
+     - none
+     - source cleared at its read
+     - 6,997
+     - 0.1
+     - fails: lookup missed a present key (C2)
+   * - ``pipeline_clear_base``
+     - base
+     - source cleared at its read
+     - 562,736
+     - 16.9
+     - pass
+   * - ``pipeline_clear_narrow``
+     - narrow
+     - source cleared at its read
+     - 556,592
+     - 16.5
+     - pass
+
+Every variant of the design passes, with the base fence, the narrow fence
+and no fence at all. Every broken rule is caught.
+
+Fences
+------
+
+Both fences are safe, and so is a slice without a fence, under the write
+order of the specification. A move changes the location of exactly one key
+(key X with home j), and its source s = j+k and destination f = j+e both lie
+in the window of j. The source stays valid until it is written again, either
+by the next move's destination write or by the new entry, and the
+destination is written before that. Because a lookup reads its whole window
+in one bank access in a cycle without an engine access, it sees X at s, at
+f or at both, and never at neither. The keys that do not move are not
+affected.
+
+The fence therefore protects against a weaker write order rather than
+against the specification's. We show this with the mutant in which the source read
+also clears the source, so that X is valid nowhere between the source read
+and the destination write. Without a fence a lookup of X issued in that gap
+misses (counterexample C2). With either fence the same mutant passes,
+because the window of j covers s, so the narrow rule holds every lookup of X,
+and row(s) is one of the two rows of that window, so the base rule holds it
+too. The narrow rule holds a subset of what the base rule holds, since a
+window that covers a bucket always shares that bucket's row. This is the
+move-ordering argument on which the narrow fence of the ECO revision rests,
+and the narrow variants of both models pass at the scaled size. At full size
+the argument is the same, but it was run only at the scaled size.
+
+Note that without a fence the lookup responses stay in arrival order, and
+with one they can leave out of order, which the specification allows.
+
+Counterexamples
+---------------
+
+The design variants gave no counterexample. Each broken rule gave one, and
+each is written here at full size as a directed test. Bucket numbers are
+slice buckets, and every test should be run once at a base far from the
+wrap and once with its buckets across 2047 to 0.
+
+C1, failed chain without invalidation (variants ``*_no_r2``). Model trace:
+homes 6, 6, 6, 0; insert keys A (6), B (6) and D (0), which land in 6, 7 and
+0; insert C (6). The probe finds bucket 1 free, D moves from 0 to 1, then no
+home of bucket 7 has a candidate and the insert fails. Without the failed
+chain rule D stays valid in 0 and 1. Directed test at full size: store eight
+keys with home h (buckets h to h+7) and one key D with home h+8 (bucket
+h+8), then insert a key with home h. D moves from h+8 to h+9, the next step
+finds no candidate in h+1 to h+7, and the insert must fail. Then look up D
+(hit, its index), delete D, and look up D again, which must miss. Use
+h = 2040 for the wrap.
+
+C2, source cleared before the destination write, no fence (variants
+``*_clear_nofence``). Model trace: homes 6, 6, 7, 0; insert A (6) and C (7),
+which land in 6 and 7; insert B (6), which finds bucket 0 free and moves C
+from 7 to 0. A lookup of C issued between the source read and the
+destination write misses. Directed test at full size: fill buckets h to h+7
+with keys of home h except bucket h+7, which holds key C of home h+7, then
+insert a key with home h while both lookup ports send lookups of C every
+cycle. Every lookup of C must hit with C's index. The test also counts
+``ev_replay`` and must see replays with the base and the narrow fence.
+
+C3, bitmap read without the bypass (variant ``pipeline_no_bypass``). Model
+trace: homes 7, 7, 0, 1; insert A (7), C (0) and D (1), which land in 7, 0
+and 1; insert B (7). The probe finds bucket 2, D moves from 1 to 2, and the
+next bitmap read (bucket 0, row 0) falls in the cycle of the bitmap write of
+bucket 1 (row 0). The macro returns undefined data, so the chain can fail
+without cause or move the wrong entry. Directed test at full size, with a
+base b that is a multiple of 8: store seven keys of home b in b, b+1 and b+3
+to b+7, a key of home b+2 in b+2, and keys of homes b+8 to b+15 in their own
+buckets. Insert a key with home b. The engine moves b+9 to b+16 and writes
+bitmap b+9 (row b/8+1), then reads the bitmaps of b+2 to b+8, which include
+that row in the same cycle, moves b+2 to b+9 and stores the new key in b+2.
+The insert must succeed, the new key and every stored key must hit with
+their index, and a delete of each must leave no hit. Use b = 2040 for the
+wrap.
+
+Decisions
+---------
+
+The specification leaves these points open, and the models fix them. The
+engine and fence RTL must follow them.
+
+* Move order. A move reads the source, writes the bitmap of j (clear k, set
+  e), then writes the destination from the read data. The source is never
+  cleared on its own. It is rewritten only by the next move's destination
+  write or by the new entry, and only after the destination write.
+* Failed chain. The invalidation of f is a separate bank access after the
+  last move's destination write, and the completion follows it.
+* Commit points. An insert takes effect at its new-entry bank write and a
+  delete at its invalidation write. The bitmap write may follow in the same
+  cycle or later.
+* Move in flight. ``move_active`` is a register that rises in the cycle
+  after the source read access and falls after the destination write access.
+  Lookups issue only in cycles without an engine access, so the fence needs
+  the move only in those cycles.
+* Bitmap bypass. A masked write only knows the byte it writes, so a bypass of
+  the write data alone cannot serve a read of the other bytes of that row.
+  The engine must keep the rows of its last bitmap read, merge its own
+  writes into them, and use that copy for a read of a row written in the
+  same cycle. Only the engine writes the bitmaps, so the copy stays exact.
+* Issue order. The replay head issues first when the fence releases it. A
+  held input head moves to the queue in a cycle without an engine access
+  when the queue has room, and stays otherwise. A new lookup may issue while
+  the replay head is held.
+* Lookup check point. A lookup is judged at its bank sample (E4). The E5
+  and E6 stages carry the result and read no table state, so they were left
+  out of the pipeline model.
+
+Not modelled
+------------
+
+* Sizes are scaled as in the table above. With a neighbourhood of 2 the only
+  candidate is e = 1 and k = 0, so the rule "largest e, then smallest k" was
+  not exercised. With two banks every pair of consecutive moves collides in
+  one bank, so the 2-cycle step and the sharing of one access by a read and a
+  write were not modelled.
+* The homes are fixed in three start states. A run over every set of homes
+  went past 73 million states in 5 minutes and was stopped.
+* The messages model has one lookup in flight. With two it went past 45
+  million states in 4 minutes and was stopped, so the full replay queue is
+  reached only in the pipeline model.
+* One lookup port, no response credits (a credit is always held), no request
+  credits, no sweep, clear or reset, and no scan.
+* The engine's read data (``rd_entry``) is taken as held by the engine from
+  the read until the destination write. In the slice the E5 entry register
+  is also loaded by later bank reads, so the engine must capture it or write
+  in the ``rd_valid`` cycle. The models do not check this.
+* The probe reads are issued back to back and their results are taken at the
+  read, which is exact because only the engine writes the table.
