@@ -17,7 +17,7 @@ package flt_pkg;
   // QUEUE DEPTHS
   localparam int IN_DEPTH  = 8;  // slice input storage, equal to the request credits of a slice
   localparam int RSP_DEPTH = 8;  // response FIFO of one slice and one port in the top
-  localparam int RQ_DEPTH  = 8;  // replay queue of a slice, 4 to 12
+  localparam int RQ_DEPTH  = 12; // replay queue of a slice, 4 to 12
 
   // SCAN
   localparam int SLICE_CHAINS = 8;
