@@ -1,0 +1,197 @@
+LEVEL ?= flt_slice
+THREADS ?= 4
+
+FLOW_BUILD = build
+OUT = $(FLOW_BUILD)/$(LEVEL)
+
+comma := ,
+space := $(subst ,, )
+
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+
+# Cells in RVT and LVT at the slow corner; SLVT stays out, which keeps it far under its cap of 25%.
+VT_FLAVOURS = RVT LVT
+CELL_LIBS = $(foreach vt,$(VT_FLAVOURS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+LIBS = $(CELL_LIBS) $(MACRO_LIBS)
+
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+MACRO_LEFS = $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_128x64.lef
+LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The platform's congestion bar on the smallest cells, scan flops (swapped in after the
+# floorplan), the larger clock gates, the flop without a scan twin, falling-edge flops and latches.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+	DFFHQx4* DFFLQ* DHLx* DLLx*
+
+# LEVELS
+# Each level's rules.mk sets LEVEL_TOP, LEVEL_DESIGN, LEVEL_SDC, LEVEL_WORK and may add to
+# LEVEL_DONT_USE and LEVEL_RESETS.
+-include flow/*/rules.mk
+
+TOP = $($(LEVEL)_TOP)
+DESIGN = $($(LEVEL)_DESIGN)
+RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+SDC = $($(LEVEL)_SDC)
+FLOW_WORK = $($(LEVEL)_WORK)
+WORK = $(FLOW_BUILD)/$(FLOW_WORK)
+CONFIG = flow/$(LEVEL)/config.tcl
+
+export FLOW_TOP = $(TOP)
+export FLOW_OUT = $(OUT)
+export FLOW_RTL = $(RTL)
+export FLOW_SDC = $(SDC)
+export FLOW_THREADS = $(THREADS)
+export FLOW_LIBS = $(LIBS)
+export FLOW_LEFS = $(LEFS)
+export FLOW_DONT_USE = $(DONT_USE) $($(LEVEL)_DONT_USE)
+export FLOW_RESETS = $($(LEVEL)_RESETS)
+export FLOW_GATE_MIN_BITS = $(GATE_MIN_BITS)
+export FLOW_SYNTH_EFFORT = $(SYNTH_EFFORT)
+export FLOW_CONFIG = $(CONFIG)
+export FLOW_PLATFORM_DIR = $(PLATFORM_DIR)
+
+include tools/flow.mk
+
+# CONTENT STAMPS
+# A stage's .inputs file holds the hashes of everything that the stage reads and the settings
+# that it gets. It is rewritten only when that content changes, so a stage reruns on a change of
+# content and never on a date alone.
+define stamp
+	@mkdir -p $(@D) $(OUT)/logs $(OUT)/reports
+	@sha256sum $(1) > $@.new
+	@printf '%s\n' $(foreach var,$(sort $(filter FLOW_%,$(.VARIABLES))),'$(var)=$($(var))') >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+LAYOUT_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl $(CONFIG) $(SDC)
+
+.PHONY: synth floorplan pdn gpl place equiv check-floorplan check-floorplan-fails sim early picture \
+	ci-flow clean-level FORCE
+FORCE:
+
+# SYNTHESIS
+synth: $(OUT)/synth.v
+
+$(OUT)/synth.inputs: FORCE
+	$(call stamp,$(RTL) $(SDC) $(DESIGN) tools/synth.tcl tools/flow.mk $(LIBS))
+
+$(OUT)/synth.v: $(OUT)/synth.inputs
+	rm -rf $@ $(OUT)/stages $(OUT)/hints
+	$(synth_command)
+
+# LAYOUT STAGES
+# Each stage starts from the database that the one before it saved.
+floorplan: $(OUT)/1_floorplan.odb
+pdn: $(OUT)/2_pdn.odb
+gpl: $(OUT)/3_gpl.odb
+place: $(OUT)/4_place.odb
+
+$(OUT)/1_floorplan.inputs: $(OUT)/synth.v FORCE
+	$(call stamp,$(OUT)/synth.v $(LAYOUT_COMMON) flow/$(LEVEL)/floorplan.tcl)
+
+$(OUT)/2_pdn.inputs: $(OUT)/1_floorplan.odb FORCE
+	$(call stamp,$(OUT)/1_floorplan.odb $(LAYOUT_COMMON) flow/$(LEVEL)/pdn.tcl)
+
+$(OUT)/3_gpl.inputs: $(OUT)/2_pdn.odb FORCE
+	$(call stamp,$(OUT)/2_pdn.odb $(LAYOUT_COMMON) flow/$(LEVEL)/gpl.tcl)
+
+$(OUT)/4_place.inputs: $(OUT)/3_gpl.odb FORCE
+	$(call stamp,$(OUT)/3_gpl.odb $(LAYOUT_COMMON) flow/$(LEVEL)/place.tcl)
+
+$(OUT)/1_floorplan.odb: $(OUT)/1_floorplan.inputs
+	rm -f $@
+	$(call layout_command,flow/$(LEVEL)/floorplan.tcl,1_floorplan)
+
+$(OUT)/2_pdn.odb: $(OUT)/2_pdn.inputs
+	rm -f $@
+	$(call layout_command,flow/$(LEVEL)/pdn.tcl,2_pdn)
+
+$(OUT)/3_gpl.odb: $(OUT)/3_gpl.inputs
+	rm -f $@
+	$(call layout_command,flow/$(LEVEL)/gpl.tcl,3_gpl)
+
+$(OUT)/4_place.odb: $(OUT)/4_place.inputs
+	rm -f $@
+	$(call layout_command,flow/$(LEVEL)/place.tcl,4_place)
+
+$(OUT)/%.def: $(OUT)/%.odb ;
+
+# EQUIVALENCE
+# The netlist after global placement and scan stitching is proved against the RTL.
+equiv: $(OUT)/equiv.pass
+
+$(OUT)/equiv.inputs: $(OUT)/3_gpl.odb $(OUT)/synth.v FORCE
+	$(call stamp,$(OUT)/3_gpl.odb $(OUT)/synth.v $(RTL) tools/flow.mk tools/equiv_job.yaml tools/equiv_netlist.tcl)
+
+$(OUT)/equiv.pass: $(OUT)/equiv.inputs
+	rm -rf $(EQUIV_DIR) $@
+	mkdir -p $(EQUIV_DIR)/in
+	cp -r $(OUT)/hints $(EQUIV_DIR)/in/hints
+	$(equiv_reference_command)
+	$(call equiv_netlist_command,$(OUT)/3_gpl.odb)
+	$(equiv_job_command)
+	$(equiv_command)
+	cp $(EQUIV_DIR)/proof.log $@
+
+# FLOORPLAN CHECK
+# The check holds a placed DEF and the level's settings to the floorplan and scan targets.
+CHECK_DEF ?= $(OUT)/3_gpl.def
+CHECK_COMMAND = openroad -threads $(THREADS) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: $(CHECK_DEF)
+	FLOW_CHECK_DEF=$(CHECK_DEF) $(CHECK_COMMAND) > $(OUT)/reports/check_floorplan.rpt 2>&1; \
+	status=$$?; cat $(OUT)/reports/check_floorplan.rpt; exit $$status
+
+# A placed DEF with one bank turned away from the logic must fail the check.
+check-floorplan-fails: $(CHECK_DEF)
+	mkdir -p $(WORK)/bad_case
+	python3 tests/cases/turn_bank.py $(CHECK_DEF) $(WORK)/bad_case/turned_bank.def
+	if FLOW_CHECK_DEF=$(WORK)/bad_case/turned_bank.def $(CHECK_COMMAND) > $(WORK)/bad_case/check.log 2>&1; then \
+		echo 'check_floorplan passed a bank turned away from the logic'; exit 1; fi
+	grep -q 'FAIL orientation' $(WORK)/bad_case/check.log
+	@echo 'check_floorplan failed the turned bank, as it must'
+
+# SIMULATION
+# Every run of the level's bench, on the RTL with the macros' models; a run passes on exit status
+# 0 with BENCH PASS as its last line.
+design_field = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(DESIGN) $(1))
+BENCH_TOP = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN))
+SIM_FILES = $(RTL) $(wildcard macros/*.sv) $(call design_field,files)
+
+sim:
+	mkdir -p $(OUT)/sim
+	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN) | \
+	while read -r plusargs; do \
+		log=$(OUT)/sim/$$(echo "$$plusargs" | tr -c 'A-Za-z0-9\n' '_').log; \
+		$(call sim_command,$$plusargs) > $$log 2>&1 || { echo "FAIL $$plusargs, see $$log"; exit 1; }; \
+		test "$$(tail -n 1 $$log)" = "BENCH PASS" || { echo "FAIL $$plusargs, see $$log"; exit 1; }; \
+		echo "PASS $$plusargs"; \
+	done
+
+# EARLY SIGN-OFF
+early: $(OUT)/3_gpl.def
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(OUT)/3_gpl.def
+
+# PICTURE
+PICTURE_DEF ?= $(OUT)/4_place.def
+picture: $(PICTURE_DEF)
+	FLOW_PICTURE_DEF=$(PICTURE_DEF) FLOW_PICTURE=$(OUT)/reports/$(LEVEL).png QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(THREADS) -exit -no_splash scripts/layout_picture.tcl > $(OUT)/logs/picture.log 2>&1
+
+# CI
+ci-flow:
+	$(MAKE) LEVEL=flt_slice gpl equiv check-floorplan check-floorplan-fails
+
+clean-level:
+	rm -rf $(OUT) $(WORK)
