@@ -415,20 +415,13 @@ The completion latency *L* of an update is the number of cycles from its request
 An insert that succeeds has this structure. Let *d* = (*f* − *h*) mod 2048 for the first free bucket *f*
 in its probe, so its probe reaches window *w* = ⌊*d* / 8⌋ + 1 (1 to 4), and let it make *m* moves. Then
 
-   *L* = *L0(w)* + *T1* + ... + *Tm*
+   *L* = *L1(w)* + *T2* + ... + *Tm*
 
-where *Ti* is the interval of step *i*, from its bitmap read to the next bitmap read address, and *L0(w)*
-is the latency of an insert with the same probe and no move, which includes the final write and the
-completion. The specification does not fix *L0*. The testbench measures it.
-
-* *L0(1)* is measured from inserts that find a free bucket in the home window, as the smallest such
-  latency should it vary.
-* An insert with *w* ≥ 2 always makes at least one move, so *L0(w)* cannot be seen directly there. The
-  testbench takes *L0(w)* = *L0(1)* + (*w* − 1) × Δ. Here Δ is the smallest difference *L* − *L'*, taken
-  as 0 when negative, over pairs of inserts with the same number of moves whose first free buckets lie in
-  window *w* + 1 and window *w* (*w* ≥ 2). This assumes that the second probe window costs no less than
-  each later one. If the engine issues its probe reads back to back, Δ is 0 and any probe cost is charged
-  to the moves, which can only raise the figure below.
+where *Ti* is the interval of step *i*, from its bitmap read to the next bitmap read, and *L1(w)* is the
+latency of an insert with the same probe and exactly one move. *L1(w)* holds the costs that every chain
+pays once: the first bitmap read after the probe, the turnaround from the last source read to its
+destination write, the new entry's write and the completion. The specification does not fix *L1*. The
+testbench measures it as the smallest latency seen among inserts with probe window *w* and one move.
 
 Each step takes at most 3 cycles by the specification (2 when the move's bank accesses do not collide).
 
@@ -750,9 +743,12 @@ The workload run prints three figures, each measured at the ports alone and prin
    testbench reports any of them that does not take exactly 9 cycles as an error. The limit is 10.
 
 ``FIGURE move_step_cycles``
-   Over all inserts that succeed after *m* ≥ 1 moves, the largest (*L* − *L0(w)*) / *m*, rounded up,
-   with *L*, *w* and *L0(w)* as under Completion latency. The limit is 3. The figure bounds the mean step
-   of each insert, not each step alone. An insert with one 4-cycle step and one 2-cycle step gives 3.
+   Over all inserts that succeed after *m* ≥ 2 moves, the largest (*L* − *L1(w)*) / (*m* − 1), rounded
+   up, with *L*, *w* and *L1(w)* as under Completion latency. The limit is 3. Each move after the first
+   adds exactly its step interval, so the figure is the mean interval of the steps after the first within
+   one insert. It bounds that mean, not each step alone. An insert with one move finds its free bucket
+   in window 1 or 2, so *L1(3)* and *L1(4)* are never seen and inserts that probe three or four windows
+   are not judged by the figure.
 
 Revisions
 ---------
