@@ -1,0 +1,25 @@
+# SCAN PORTS
+# Scan ports take 40% of the period of their chain's clock in each mode. The
+# stitching puts the APB registers alone on chain 79, so its ports are timed
+# against pclk and all others against clk.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+set core_share [expr {0.4 * [get_property [get_clocks clk] period]}]
+set apb_share [expr {0.4 * [get_property [get_clocks pclk] period]}]
+
+set core_scan_inputs [get_ports {scan_en test_mode}]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 79} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max $core_share $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $core_share $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+
+set_input_delay {*}$apb -max $apb_share [get_ports {scan_in[79]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[79]}]
+set_output_delay {*}$apb -max $apb_share [get_ports {scan_out[79]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[79]}]

@@ -1,0 +1,72 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
+
+# No scan chain mixes the two clocks, so the tester need not align them in
+# shift. The groups keep paths (-allow_paths) for the bounds below.
+set_clock_groups -asynchronous -allow_paths -group [get_clocks clk] -group [get_clocks pclk]
+
+# MODE
+# Shift holds scan enable and test mode on, so every chain shifts and the
+# resets bypass their synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports {clk pclk}]]
+set_load 4.0 [all_outputs]
+
+# OCV
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# PORT REFERENCE
+# Port delays count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# LOOKUP PORTS
+set lookup_requests [get_ports {lk*_req_valid lk*_req_key[*] lk*_req_tag[*]}]
+set_input_delay {*}$core -max 613 $lookup_requests
+set_input_delay {*}$core -min 0 $lookup_requests
+set_output_delay {*}$core -max 613 [get_ports lk*_req_ready]
+set_output_delay {*}$core -min 0 [get_ports lk*_req_ready]
+set lookup_responses [get_ports {lk*_rsp_valid lk*_rsp_data[*]}]
+set_output_delay {*}$core -max 425 $lookup_responses
+set_output_delay {*}$core -min 0 $lookup_responses
+
+# UPDATE PORT
+set update_requests [get_ports {up_req_valid up_req_op up_req_key[*] up_req_index[*]}]
+set_input_delay {*}$core -max 470 $update_requests
+set_input_delay {*}$core -min 0 $update_requests
+set update_outputs [get_ports {up_req_ready up_cpl_valid up_cpl_fail}]
+set_output_delay {*}$core -max 470 $update_outputs
+set_output_delay {*}$core -min 0 $update_outputs
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# RESETS
+# With test_mode set the resets bypass their synchronizers and reach every
+# register, so each is bounded by one shift period and has no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# CLOCK CROSSINGS
+# Only functional paths cross between the clocks, and shift does not use
+# them. They keep the bound of one shift period without a hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,42 @@
+# FLOORPLAN
+set core_margin 1.62               ;# core to die edge, room for pins; six rows
+set hub_width 60.0                 ;# west hub, lookup ports to dispatch and merge
+set strip_height 28.0              ;# north and south strips between slice rows and core edge
+set channel_width 10.0             ;# plain channels between slices, 12 um at most
+set row_halo 2.0                   ;# free edge between standard-cell rows and a slice
+set tap_distance 25.0
+set mouth_length 40.0              ;# strip mouth, the stretch of strip beside the hub
+set update_width 40.0              ;# region of each strip's update register
+set middle_size 10.0               ;# region at the hub's mid-height for nets to both rows
+set update_channels {north 2 south 1} ;# channel, counted from the west, beside each
+
+# PINS
+set pin_min_distance 0.144
+set lookup_pin_span 70.0           ;# west-edge stretch of each lookup port from the middle
+
+# POWER GRID
+set strap_pitch_m7 10.8
+set strap_pitch_m8 10.8
+set bump_pitch 50.0                ;# per rail; VDD and VSS columns are offset by half of it
+set bump_origin {25.0 25.0}        ;# first VDD bump
+set bump_straps_m9 {-5.0 0.0 5.0}  ;# M9 straps under each 16 um pad, offsets from its centre
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set strip_fast_layers M4-M6        ;# lookup requests, responses and credits
+set strip_slow_layers M2-M3        ;# update bus, completions, events and scan
+
+# SCAN
+set scan_chains 16                 ;# the top's own chains, after the 64 of the slices
+set scan_first_chain 64
+set apb_chain 79                   ;# the one chain of pclk registers
+set scan_max_length 700
+set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_([RL])$}
+set scan_flop_twin {SDFHx%s_ASAP7_75t_%s}
+set sync_first_stages {*_sync.meta*}
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 3                  ;# best of draws 1 to 8; one of the eight missed by about 300 ps

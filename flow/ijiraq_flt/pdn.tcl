@@ -1,0 +1,46 @@
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+
+load_stage 1_floorplan
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+global_connect
+
+# TOP GRID
+# Rails on M1 and M2 feed the cells of the hub and strips. M7 straps cross
+# every slice's M6 supply pins, and M8 and M9 carry power alone up to the
+# bump field, where each 16 um pad sits over a group of M9 straps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$strap_pitch_m7 / 2 - 0.544}] \
+  -pitch $strap_pitch_m7 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$strap_pitch_m8 / 2 - 1.6}] \
+  -pitch $strap_pitch_m8 -offset 2.0
+# The bump field counts from the die's corner, the strap offsets from the core's.
+lassign $bump_origin bump_x bump_y
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+foreach shift $bump_straps_m9 {
+  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] \
+    -pitch $bump_pitch -offset [expr {$bump_x + $shift - $core_x}] -starts_with POWER
+}
+
+# Vias between the upper layers get explicit cut pitches, because the default
+# via arrays break the spacing rules of V6 and V8.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SLICES
+define_pdn_grid -name slices -macro -cells flt_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+global_connect
+check_supplies
+
+save_stage 2_pdn

@@ -1,0 +1,74 @@
+ijiraq_flt_TOP = ijiraq_flt
+ijiraq_flt_DESIGN = design.json
+ijiraq_flt_SDC = constraints/ijiraq_flt_func.sdc constraints/ijiraq_flt_scan.sdc
+ijiraq_flt_WORK = flow_top
+ijiraq_flt_RESETS = rst_n presetn
+ijiraq_flt_LAYOUT_INPUTS = flow/ijiraq_flt/scan_chains.tcl flow/ijiraq_flt/strip_nets.tcl flow/ijiraq_flt/timing_report.tcl \
+	$(SLICE_VIEWS)/flt_slice.lef $(SLICE_VIEWS)/flt_slice_SS.lib
+
+# SLICE VIEWS
+# The top reads the slice as a hardened partition: its abstract and its
+# Liberty at the slow corner, in synthesis and in every layout stage.
+SLICE_VIEWS ?= $(FLOW_BUILD)/flt_slice/views
+
+ifeq ($(LEVEL),ijiraq_flt)
+LEFS += $(SLICE_VIEWS)/flt_slice.lef
+LIBS += $(SLICE_VIEWS)/flt_slice_SS.lib
+$(OUT)/synth.inputs: $(SLICE_VIEWS)/flt_slice_SS.lib
+$(OUT)/1_floorplan.inputs: $(SLICE_VIEWS)/flt_slice.lef
+endif
+
+# SLICE ABSTRACT
+# One session a corner, so that each view keeps its own corner's delays. The
+# abstract is taken from the placed slice until a routed one exists.
+ABSTRACT_SOURCE ?= 4_place
+ABSTRACT_DB = $(FLOW_BUILD)/flt_slice/$(ABSTRACT_SOURCE).odb
+ABSTRACT_VIEWS = $(FLOW_BUILD)/flt_slice/views
+ABSTRACT_SDC = constraints/flt_slice_func.sdc
+
+abstract_libs = $(foreach vt,$(VT_FLAVOURS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+
+.PHONY: abstract
+.PRECIOUS: $(ABSTRACT_VIEWS)/abstract_%.inputs
+abstract: $(ABSTRACT_VIEWS)/flt_slice.lef $(ABSTRACT_VIEWS)/flt_slice_TT.lib $(ABSTRACT_VIEWS)/flt_slice_FF.lib
+
+ifneq ($(LEVEL),flt_slice)
+$(ABSTRACT_DB): FORCE
+	$(MAKE) LEVEL=flt_slice $@
+endif
+
+$(ABSTRACT_VIEWS)/abstract_%.inputs: $(ABSTRACT_DB) FORCE
+	$(call stamp,$(ABSTRACT_DB) flow/flt_slice/abstract.tcl $(ABSTRACT_SDC) $(call abstract_libs,$*))
+
+$(ABSTRACT_VIEWS)/flt_slice_%.lib: $(ABSTRACT_VIEWS)/abstract_%.inputs
+	ABSTRACT_CORNER=$* ABSTRACT_DB=$(ABSTRACT_DB) ABSTRACT_VIEWS=$(ABSTRACT_VIEWS) ABSTRACT_SDC=$(ABSTRACT_SDC) \
+	ABSTRACT_LIBS="$(strip $(call abstract_libs,$*))" ABSTRACT_LEF=$(if $(filter SS,$*),1,0) \
+	$(call layout_command,flow/flt_slice/abstract.tcl,abstract_$*)
+
+# The LEF comes from the slow corner's session.
+$(ABSTRACT_VIEWS)/flt_slice.lef: $(ABSTRACT_VIEWS)/flt_slice_SS.lib
+
+# CHANNEL CHECK
+# The placed top must keep every plain channel within 12 um and every slice in
+# its row's orientation; a channel widened on purpose must fail.
+CHANNEL_DEF ?= $(FLOW_BUILD)/ijiraq_flt/4_place.def
+CHANNEL_LEFS = $(SLICE_VIEWS)/flt_slice.lef $(CELL_LEFS)
+
+.PHONY: check-channels check-channels-fails
+check-channels: $(CHANNEL_DEF)
+	python3 scripts/check_channels.py --def $(CHANNEL_DEF) $(foreach lef,$(CHANNEL_LEFS),--lef $(lef))
+
+CHANNEL_BAD_LOG = $(FLOW_BUILD)/$(ijiraq_flt_WORK)/channels_wide.log
+
+check-channels-fails:
+	mkdir -p $(dir $(CHANNEL_BAD_LOG))
+	if python3 scripts/check_channels.py --def tests/cases/channels_wide/top.def \
+		--lef tests/cases/channels_wide/slice.lef > $(CHANNEL_BAD_LOG); then \
+		echo 'check_channels passed a channel of 14 um'; exit 1; fi
+	grep -q 'FAIL: channel u_slice1-u_slice2' $(CHANNEL_BAD_LOG)
+	@echo 'check_channels failed the wide channel, as it must'
