@@ -77,7 +77,7 @@ endef
 LAYOUT_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl $(CONFIG) $(SDC)
 
 .PHONY: synth floorplan pdn gpl place equiv check-floorplan check-floorplan-fails sim early picture \
-	ci-flow clean-level FORCE
+	ci-flow ci model clean-level FORCE
 FORCE:
 
 # SYNTHESIS
@@ -192,6 +192,26 @@ picture: $(PICTURE_DEF)
 # CI
 ci-flow:
 	$(MAKE) LEVEL=flt_slice gpl equiv check-floorplan check-floorplan-fails
+
+# Sources and bench at both levels, the slice through global placement with its proof and its
+# floorplan check, then the early sign-off of each level: the slice on its placed DEF and the top
+# on its synthesized netlist, since CI places only the slice.
+CI_OUT = $(FLOW_BUILD)/ci
+CI_FUNCTION = lock,design,bench
+
+ci:
+	mkdir -p $(CI_OUT)
+	signoff run signoff/flt_slice.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/flt_slice
+	signoff run signoff/ijiraq_flt.toml -j $(THREADS) --only $(CI_FUNCTION),mutants --out $(CI_OUT)/ijiraq_flt
+	$(MAKE) ci-flow
+	signoff run signoff/flt_slice.toml -j $(THREADS) --early $(FLOW_BUILD)/flt_slice/3_gpl.def --out $(CI_OUT)/flt_slice.early
+	$(MAKE) LEVEL=ijiraq_flt synth
+	signoff run signoff/ijiraq_flt.toml -j $(THREADS) --early $(FLOW_BUILD)/ijiraq_flt/synth.v --out $(CI_OUT)/ijiraq_flt.early
+
+# MODEL CHECKING
+# Both Murphi models at their scaled size, with the broken-rule variants that must fail; outside CI.
+model:
+	model/murphi/run.sh all
 
 clean-level:
 	rm -rf $(OUT) $(WORK)

@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that reached a saved stage. Slack is setup slack at SS with 5% derate on cells
+and nets, 10% on macros and 30 ps of uncertainty, from the stage's own timing report with ideal clocks
+and placement parasitics. Hold is not timed before the clock tree. The RTL and flow commit is the one
+whose files the run read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 12 9 8 8 9 7 13
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - slice-place-1
+     - c5f73a4
+     - flt_slice
+     - detailed placement
+     - +63.7
+     - 0
+     - not timed
+     - 0 (global route probe)
+     - not run
+     - core 30,990 um2, 46.4%
+
+Records
+-------
+
+* ``slice_place_1.rst``: first slice placement with the engine.
