@@ -31,7 +31,23 @@ whose files the run read.
      - not run
      - core 30,990 um2, 46.4%
 
+   * - top-place-1
+     - fd024fc
+     - ijiraq_flt
+     - detailed placement
+     - +11.8
+     - 0
+     - not timed
+     - not run
+     - not run
+     - die 810.4 x 428.0 um
+
 Records
 -------
 
 * ``slice_place_1.rst``: first slice placement with the engine.
+
+The top run has no record of its own yet. Its report excerpt (``reports/4_place_slack.rpt``)::
+
+   worst slack max 11.8
+   tns max 0.0
