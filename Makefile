@@ -195,7 +195,8 @@ ci-flow:
 
 # Sources and bench at both levels, the slice through global placement with its proof and its
 # floorplan check, then the early sign-off of each level: the slice on its placed DEF and the top
-# on its synthesized netlist, since CI places only the slice.
+# on its synthesized netlist with the slice views taken from the placed slice, since CI places only
+# the slice.
 CI_OUT = $(FLOW_BUILD)/ci
 CI_FUNCTION = lock,design,bench
 
@@ -205,7 +206,7 @@ ci:
 	signoff run signoff/ijiraq_flt.toml -j $(THREADS) --only $(CI_FUNCTION),mutants --out $(CI_OUT)/ijiraq_flt
 	$(MAKE) ci-flow
 	signoff run signoff/flt_slice.toml -j $(THREADS) --early $(FLOW_BUILD)/flt_slice/3_gpl.def --out $(CI_OUT)/flt_slice.early
-	$(MAKE) LEVEL=ijiraq_flt synth
+	$(MAKE) LEVEL=ijiraq_flt abstract synth
 	signoff run signoff/ijiraq_flt.toml -j $(THREADS) --early $(FLOW_BUILD)/ijiraq_flt/synth.v --out $(CI_OUT)/ijiraq_flt.early
 
 # MODEL CHECKING
