@@ -51,3 +51,11 @@ The top run has no record of its own yet. Its report excerpt (``reports/4_place_
 
    worst slack max 11.8
    tns max 0.0
+
+Sign-off excerpts
+-----------------
+
+``excerpts/ci_signoff.txt`` holds the verdict lines of the sign-off command from a whole ``bash .ci/run``
+on a clean clone of commit 9e05d90 (exit 0): sources and bench at both levels, the top's mutants
+(open, 23 of 30 and 13 of 20 caught), and the early sign-off of both levels. ``excerpts/
+slice_floorplan_check.txt`` holds the floorplan and scan check of the slice's placed DEF from the same run.
