@@ -24,6 +24,9 @@ CELL_LIBS = $(foreach vt,$(VT_FLAVOURS), \
 MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 LIBS = $(CELL_LIBS) $(MACRO_LIBS)
 
+# The fast corner, for hold repair from the clock tree on. The macros have one view only.
+FAST_LIBS = $(subst _SS_,_FF_,$(CELL_LIBS)) $(MACRO_LIBS)
+
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
 MACRO_LEFS = $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_128x64.lef
@@ -53,6 +56,7 @@ export FLOW_RTL = $(RTL)
 export FLOW_SDC = $(SDC)
 export FLOW_THREADS = $(THREADS)
 export FLOW_LIBS = $(LIBS)
+export FLOW_FAST_LIBS = $(FAST_LIBS)
 export FLOW_LEFS = $(LEFS)
 export FLOW_DONT_USE = $(DONT_USE) $($(LEVEL)_DONT_USE)
 export FLOW_RESETS = $($(LEVEL)_RESETS)
@@ -76,7 +80,7 @@ endef
 
 LAYOUT_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl $(CONFIG) $(SDC)
 
-.PHONY: synth floorplan pdn gpl place equiv check-floorplan check-floorplan-fails sim early picture \
+.PHONY: synth floorplan pdn gpl place cts grt route final gds equiv check-floorplan check-floorplan-fails sim early picture \
 	ci-flow ci model clean-level FORCE
 FORCE:
 
@@ -125,7 +129,61 @@ $(OUT)/4_place.odb: $(OUT)/4_place.inputs
 	rm -f $@
 	$(call layout_command,flow/$(LEVEL)/place.tcl,4_place)
 
+# Clock tree, global route with repair, detailed route with repair on extracted wires, then fill,
+# extraction and the hand-off netlist and parasitics.
+cts: $(OUT)/5_cts.odb
+grt: $(OUT)/5_grt.odb
+route: $(OUT)/5_route.odb
+final: $(OUT)/6_final.odb
+
+$(OUT)/5_cts.inputs: $(OUT)/4_place.odb FORCE
+	$(call stamp,$(OUT)/4_place.odb $(LAYOUT_COMMON) flow/$(LEVEL)/cts.tcl)
+
+$(OUT)/5_grt.inputs: $(OUT)/5_cts.odb FORCE
+	$(call stamp,$(OUT)/5_cts.odb $(LAYOUT_COMMON) flow/$(LEVEL)/grt.tcl)
+
+$(OUT)/5_route.inputs: $(OUT)/5_grt.odb FORCE
+	$(call stamp,$(OUT)/5_grt.odb $(LAYOUT_COMMON) flow/$(LEVEL)/route.tcl)
+
+$(OUT)/6_final.inputs: $(OUT)/5_route.odb FORCE
+	$(call stamp,$(OUT)/5_route.odb $(LAYOUT_COMMON) flow/$(LEVEL)/final.tcl)
+
+$(OUT)/5_cts.odb: $(OUT)/5_cts.inputs
+	rm -f $@
+	$(call layout_command,flow/$(LEVEL)/cts.tcl,5_cts)
+
+$(OUT)/5_grt.odb: $(OUT)/5_grt.inputs
+	rm -f $@
+	$(call layout_command,flow/$(LEVEL)/grt.tcl,5_grt)
+
+$(OUT)/5_route.odb: $(OUT)/5_route.inputs
+	rm -f $@
+	$(call layout_command,flow/$(LEVEL)/route.tcl,5_route)
+
+$(OUT)/6_final.odb: $(OUT)/6_final.inputs
+	rm -f $@
+	$(call layout_command,flow/$(LEVEL)/final.tcl,6_final)
+
+# GDS
+# The routed DEF streamed with the cells' layouts; a hardened block brings its own GDS. The
+# memories have no layout of their own in the kit.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_BLOCKS = $($(LEVEL)_BLOCK_GDS)
+
+gds: $(OUT)/6_final.gds
+
+$(OUT)/gds.inputs: $(OUT)/6_final.odb FORCE
+	$(call stamp,$(OUT)/6_final.def $(GDS_BLOCKS) scripts/gds_merge.py)
+
+$(OUT)/6_final.gds: $(OUT)/gds.inputs
+	$(PYTHON) scripts/gds_merge.py --def $(OUT)/6_final.def --tech $(GDS_TECH) --lef $(LEFS) \
+		--cells $(GDS_CELLS) $(if $(GDS_BLOCKS),--block $(GDS_BLOCKS)) --allow-empty 'fake.*' \
+		--out $@ > $(OUT)/logs/gds.log 2>&1 || { tail -n 5 $(OUT)/logs/gds.log; exit 1; }
+
 $(OUT)/%.def: $(OUT)/%.odb ;
+$(OUT)/6_final.v $(OUT)/6_final.spef: $(OUT)/6_final.odb ;
 
 # EQUIVALENCE
 # The netlist after global placement and scan stitching is proved against the RTL.
@@ -206,7 +264,7 @@ ci:
 	signoff run signoff/ijiraq_flt.toml -j $(THREADS) --only $(CI_FUNCTION),mutants --out $(CI_OUT)/ijiraq_flt
 	$(MAKE) ci-flow
 	signoff run signoff/flt_slice.toml -j $(THREADS) --early $(FLOW_BUILD)/flt_slice/3_gpl.def --out $(CI_OUT)/flt_slice.early
-	$(MAKE) LEVEL=ijiraq_flt abstract synth
+	$(MAKE) LEVEL=ijiraq_flt ABSTRACT_SOURCE=4_place abstract synth
 	signoff run signoff/ijiraq_flt.toml -j $(THREADS) --early $(FLOW_BUILD)/ijiraq_flt/synth.v --out $(CI_OUT)/ijiraq_flt.early
 
 # MODEL CHECKING

@@ -9,8 +9,21 @@ source $::env(FLOW_CONFIG)
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+
+# Stages from the clock tree on repair hold at the fast corner as well, so they load both corners.
+set hold_corner [expr {[info exists hold_corner] && $hold_corner}]
+if {$hold_corner} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # Layout repairs keep to the cells that synthesis may use.
@@ -45,9 +58,16 @@ proc set_layers {} {
 }
 
 # STAGE DATABASES
+# Behind the tree the SDC's port delays count from the registers' mean clock arrival, which the
+# arrival procedures take only once clock_tree_built is set and the clocks are propagated.
+set clock_tree_built [expr {[info exists clock_tree_built] && $clock_tree_built}]
+
 proc load_stage {name} {
   read_db $::flow_out/$name.odb
   read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_layers
 }
 

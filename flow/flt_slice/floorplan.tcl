@@ -90,7 +90,7 @@ foreach column $bank_columns x $column_x {
   lassign $column name wrappers orient
   foreach wrapper $wrappers y $row_y {
     set inst [macro_of $wrapper]
-    place_macro -macro_name [$inst getName] -orientation $orient -exact \
+    place_macro -macro_name [$inst getName] -orientation $orient \
       -location [list [expr {$core_margin + $x}] [expr {$core_margin + $y}]]
   }
 }
@@ -103,7 +103,7 @@ set hop_x [expr {[snap $centre_middle $site_width] - $hop_width}]
 foreach entry $bitmap_macros {
   lassign $entry wrapper orient
   set inst [macro_of $wrapper]
-  place_macro -macro_name [$inst getName] -orientation $orient -exact \
+  place_macro -macro_name [$inst getName] -orientation $orient \
     -location [list [expr {$core_margin + $hop_x}] $core_margin]
   set hop_x [expr {$hop_x + $hop_width}]
 }

@@ -14,14 +14,16 @@ SLICE_VIEWS ?= $(FLOW_BUILD)/flt_slice/views
 ifeq ($(LEVEL),ijiraq_flt)
 LEFS += $(SLICE_VIEWS)/flt_slice.lef
 LIBS += $(SLICE_VIEWS)/flt_slice_SS.lib
+FAST_LIBS += $(SLICE_VIEWS)/flt_slice_FF.lib
+ijiraq_flt_BLOCK_GDS = $(FLOW_BUILD)/flt_slice/6_final.gds
 $(OUT)/synth.inputs: $(SLICE_VIEWS)/flt_slice_SS.lib
 $(OUT)/1_floorplan.inputs: $(SLICE_VIEWS)/flt_slice.lef
 endif
 
 # SLICE ABSTRACT
 # One session a corner, so that each view keeps its own corner's delays. The
-# abstract is taken from the placed slice until a routed one exists.
-ABSTRACT_SOURCE ?= 4_place
+# abstract is taken from the routed slice; CI takes it from the placed one.
+ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_DB = $(FLOW_BUILD)/flt_slice/$(ABSTRACT_SOURCE).odb
 ABSTRACT_VIEWS = $(FLOW_BUILD)/flt_slice/views
 ABSTRACT_SDC = constraints/flt_slice_func.sdc

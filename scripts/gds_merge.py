@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def fail(message):
+    print(f"gds_merge: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--tech", required=True, help="KLayout technology file with the LEF/DEF layer map")
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--cells", nargs="+", required=True, help="GDS libraries of the standard cells")
+parser.add_argument("--block", nargs="*", default=[], help="GDS of a hardened block, one file each")
+parser.add_argument("--allow-empty", default="", help="cells that may have no layout")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+# DEF WITH EMPTY CELLS
+# Every cell comes in as an empty placeholder, so that no LEF abstract ends up in the GDS. The
+# LEF files are named here by full path, since the technology file's own path counts from the DEF.
+technology = db.Technology()
+technology.load(args.tech)
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = args.lef
+config.read_lef_with_def = False
+config.macro_resolution_mode = 2
+options.lefdef_config = config
+
+layout = db.Layout()
+layout.read(args.def_file, options)
+tops = layout.top_cells()
+if len(tops) != 1:
+    fail(f"the DEF gives {len(tops)} top cells")
+design = tops[0]
+
+# HARDENED BLOCKS
+# A block's own cells are taken by name, and the cell libraries fill them below, so that a
+# standard cell used at both levels is drawn once.
+for path in args.block:
+    block_layout = db.Layout()
+    block_layout.read(path)
+    block_tops = block_layout.top_cells()
+    if len(block_tops) != 1:
+        fail(f"{path} holds {len(block_tops)} top cells")
+    block_top = block_tops[0]
+    target = layout.cell(block_top.name)
+    if target is None or not target.is_ghost_cell():
+        fail(f"{block_top.name} from {path} is not a placeholder of the design")
+    for index in block_top.called_cells():
+        name = block_layout.cell(index).name
+        if layout.cell(name) is None:
+            layout.create_cell(name).ghost_cell = True
+    layers = db.LayerMapping()
+    layers.create_full(layout, block_layout)
+    target.copy_shapes(block_top, layers)
+    for instance in block_top.each_inst():
+        array = instance.cell_inst.dup()
+        array.cell_index = layout.cell(block_layout.cell(instance.cell_index).name).cell_index()
+        target.insert(array)
+    target.ghost_cell = False
+    print(f"gds_merge: block {block_top.name} from {path}, {len(block_top.called_cells())} cells below it")
+
+# STANDARD CELLS
+for path in args.cells:
+    layout.read(path)
+
+for top in layout.top_cells():
+    if top.cell_index() != design.cell_index():
+        layout.prune_cell(top.cell_index(), -1)
+
+# EMPTY CELLS
+allowed = re.compile(args.allow_empty) if args.allow_empty else None
+missing = []
+for cell in layout.each_cell():
+    if cell.is_ghost_cell():
+        if allowed and allowed.fullmatch(cell.name):
+            cell.ghost_cell = False
+        else:
+            missing.append(cell.name)
+if missing:
+    fail(f"{len(missing)} cells have no layout: {' '.join(sorted(missing)[:10])}")
+
+layout.write(args.out)
+print(f"gds_merge: wrote {args.out} with top cell {design.name} and {layout.cells()} cells")
