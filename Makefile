@@ -81,7 +81,7 @@ endef
 LAYOUT_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl $(CONFIG) $(SDC)
 
 .PHONY: synth floorplan pdn gpl place cts grt route final gds equiv check-floorplan check-floorplan-fails sim early picture \
-	ci-flow ci model clean-level FORCE
+	ci-flow ci signoff model clean-level FORCE
 FORCE:
 
 # SYNTHESIS
@@ -220,6 +220,106 @@ check-floorplan-fails: $(CHECK_DEF)
 	grep -q 'FAIL orientation' $(WORK)/bad_case/check.log
 	@echo 'check_floorplan failed the turned bank, as it must'
 
+# OWN CHECKS
+# Targets that the sign-off command does not judge, on the final layout of the level. Each has a
+# bad input that it must refuse.
+FINAL_DEF = $(OUT)/6_final.def
+CHECK_LEF_ARGS = $(foreach lef,$(LEFS),--lef $(lef))
+OPENROAD = openroad -threads $(THREADS) -exit -no_init -no_splash
+CHECK_BAD = $(WORK)/bad_case
+
+.PHONY: check-vt check-vt-fails check-utilization check-utilization-fails check-clock check-clock-fails
+
+check-vt: $(FINAL_DEF)
+	python3 scripts/check_vt.py --def $(FINAL_DEF) | tee $(OUT)/reports/check_vt.rpt
+
+check-vt-fails: $(FINAL_DEF)
+	mkdir -p $(CHECK_BAD)
+	python3 tests/cases/slvt_heavy.py $(FINAL_DEF) $(CHECK_BAD)/slvt_heavy.def
+	if python3 scripts/check_vt.py --def $(CHECK_BAD)/slvt_heavy.def > $(CHECK_BAD)/vt.log; then \
+		echo 'check_vt passed a third of the cells in SLVT'; exit 1; fi
+	grep -q 'FAIL: SLVT is 33' $(CHECK_BAD)/vt.log
+	@echo 'check_vt failed the SLVT-heavy layout, as it must'
+
+check-utilization: $(FINAL_DEF)
+	python3 scripts/check_utilization.py --def $(FINAL_DEF) $(CHECK_LEF_ARGS) --config $(CONFIG) \
+		| tee $(OUT)/reports/check_utilization.rpt
+
+check-utilization-fails: $(FINAL_DEF)
+	mkdir -p $(CHECK_BAD)
+	python3 tests/cases/macros_removed.py $(FINAL_DEF) $(CHECK_BAD)/macros_removed.def
+	if python3 scripts/check_utilization.py --def $(CHECK_BAD)/macros_removed.def $(CHECK_LEF_ARGS) \
+		--config $(CONFIG) > $(CHECK_BAD)/utilization.log; then \
+		echo 'check_utilization passed a core without its memories'; exit 1; fi
+	grep -q 'FAIL: utilization' $(CHECK_BAD)/utilization.log
+	@echo 'check_utilization failed the core without memories, as it must'
+
+# Insertion delay and skew of the core clock at SS on the extracted final layout. The limit is the
+# specification's clock skew budget.
+CLOCK_MAX_SKEW ?= 60
+clock_check = FLOW_LIBS="$(LIBS)" FLOW_LEFS="$(LEFS)" CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_LEVEL=$(LEVEL) \
+	CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_REPORT=$(3) $(OPENROAD) scripts/clock_report.tcl
+
+check-clock: $(FINAL_DEF)
+	$(call clock_check,$(FINAL_DEF),$(OUT)/6_final.spef,$(OUT)/reports/check_clock.rpt) > $(OUT)/logs/check_clock.log 2>&1; \
+		status=$$?; cat $(OUT)/reports/check_clock.rpt; exit $$status
+
+# The placed layout has no tree, so its registers lie far apart.
+check-clock-fails: $(OUT)/4_place.def
+	mkdir -p $(CHECK_BAD)
+	if $(call clock_check,$(OUT)/4_place.def,,$(CHECK_BAD)/clock.rpt) > $(CHECK_BAD)/clock.log 2>&1; then \
+		echo 'clock_report passed a layout without a clock tree'; exit 1; fi
+	grep -q 'FAIL: skew' $(CHECK_BAD)/clock.rpt
+	@echo 'clock_report failed the layout without a tree, as it must'
+
+# SCAN SHIFT
+# Every chain of the final netlist shifts a pattern through, with the slices' own netlist inside
+# the top.
+SCAN_NETLISTS = $(OUT)/6_final.v $($(LEVEL)_BLOCK_NETLISTS)
+
+.PHONY: scan-shift scan-shift-fails
+scan-shift: $(OUT)/6_final.odb
+	python3 scripts/scan_shift.py --work $(OUT)/scan_shift --jobs $(THREADS) $(SCAN_NETLISTS) \
+		> $(OUT)/reports/scan_shift.rpt 2>&1; status=$$?; tail -n 12 $(OUT)/reports/scan_shift.rpt; exit $$status
+
+# A netlist whose first scan flop has its scan enable tied low must fail.
+scan-shift-fails: $(OUT)/6_final.odb
+	mkdir -p $(CHECK_BAD)
+	python3 tests/cases/scan_enable_low.py $(OUT)/6_final.v $(CHECK_BAD)/scan_enable_low.v
+	if python3 scripts/scan_shift.py --work $(CHECK_BAD)/scan_shift --jobs $(THREADS) \
+		$(CHECK_BAD)/scan_enable_low.v $($(LEVEL)_BLOCK_NETLISTS) > $(CHECK_BAD)/scan_shift.log 2>&1; then \
+		echo 'scan_shift passed a flop that does not shift'; exit 1; fi
+	grep -q '^FAIL' $(CHECK_BAD)/scan_shift.log
+	@echo 'scan_shift failed the flop that does not shift, as it must'
+
+# FLAT TIMING
+# The top's and the slice's final netlists linked as one design, each slice copy with the slice's
+# own parasitics, in both modes: setup and hold at SS, hold at FF. One corner a session.
+FLAT_OUT = $(FLOW_BUILD)/flat_timing
+flat_libs_SS = $(CELL_LIBS) $(MACRO_LIBS)
+flat_libs_FF = $(subst _SS_,_FF_,$(CELL_LIBS)) $(MACRO_LIBS)
+flat_checks_SS = setup hold
+flat_checks_FF = hold
+flat_run = FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" FLOW_LIBS="$(flat_libs_$(2))" FLAT_MODE=$(1) \
+	FLAT_CORNER=$(2) FLAT_CHECKS="$(flat_checks_$(2))" FLAT_PARASITICS=spef FLAT_CLOCKS=propagated \
+	FLAT_TOP_NETLIST=$(FLOW_BUILD)/ijiraq_flt/6_final.v FLAT_TOP_SPEF=$(FLOW_BUILD)/ijiraq_flt/6_final.spef \
+	FLAT_SLICE_NETLIST=$(FLOW_BUILD)/flt_slice/6_final.v FLAT_SLICE_SPEF=$(FLOW_BUILD)/flt_slice/6_final.spef \
+	FLAT_REPORTS=$(FLAT_OUT) $(OPENROAD) scripts/flat_timing.tcl > $(FLAT_OUT)/flat_$(1)_$(2).log 2>&1
+
+.PHONY: flat-timing
+flat-timing: $(FLOW_BUILD)/ijiraq_flt/6_final.odb $(FLOW_BUILD)/flt_slice/6_final.odb
+	mkdir -p $(FLAT_OUT)
+	status=0; \
+	for run in func:SS func:FF shift:SS shift:FF; do \
+		mode=$${run%:*}; corner=$${run#*:}; \
+		$(MAKE) -s flat-run FLAT_RUN_MODE=$$mode FLAT_RUN_CORNER=$$corner || status=1; \
+		tail -n 4 $(FLAT_OUT)/flat_$${mode}_$$corner.log; \
+	done; exit $$status
+
+.PHONY: flat-run
+flat-run:
+	$(call flat_run,$(FLAT_RUN_MODE),$(FLAT_RUN_CORNER))
+
 # SIMULATION
 # Every run of the level's bench, on the RTL with the macros' models; a run passes on exit status
 # 0 with BENCH PASS as its last line.
@@ -266,6 +366,24 @@ ci:
 	signoff run signoff/flt_slice.toml -j $(THREADS) --early $(FLOW_BUILD)/flt_slice/3_gpl.def --out $(CI_OUT)/flt_slice.early
 	$(MAKE) LEVEL=ijiraq_flt ABSTRACT_SOURCE=4_place abstract synth
 	signoff run signoff/ijiraq_flt.toml -j $(THREADS) --early $(FLOW_BUILD)/ijiraq_flt/synth.v --out $(CI_OUT)/ijiraq_flt.early
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, the slice first, then the
+# project's own checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_OUT = $(FLOW_BUILD)/signoff
+SLICE_CHECKS = check-vt check-vt-fails check-utilization check-utilization-fails check-clock check-clock-fails \
+	scan-shift scan-shift-fails
+TOP_CHECKS = check-vt check-clock check-channels check-channels-fails scan-shift flat-timing
+
+signoff:
+	status=0; \
+	$(MAKE) LEVEL=flt_slice gds || status=1; \
+	signoff run signoff/flt_slice.toml -j $(THREADS) || status=1; \
+	$(MAKE) LEVEL=ijiraq_flt abstract gds || status=1; \
+	signoff run signoff/ijiraq_flt.toml -j $(THREADS) || status=1; \
+	for check in $(SLICE_CHECKS); do $(MAKE) LEVEL=flt_slice $$check || status=1; done; \
+	for check in $(TOP_CHECKS); do $(MAKE) LEVEL=ijiraq_flt $$check || status=1; done; \
+	exit $$status
 
 # MODEL CHECKING
 # Both Murphi models at their scaled size, with the broken-rule variants that must fail; outside CI.

@@ -6,6 +6,10 @@ load_stage 2_pdn
 check_macros
 check_supplies
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, placed with the cells.
+buffer_ports
+
 # GLOBAL PLACEMENT
 # Timing-driven, with the clock tree still to come. The chains are then stitched by the flops'
 # places, and an incremental pass takes up the scan wires.
