@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that reached a saved stage. Slack is setup slack at SS with 5% derate on cells
-and nets, 10% on macros and 30 ps of uncertainty, from the stage's own timing report with ideal clocks
-and placement parasitics. Hold is not timed before the clock tree. The RTL and flow commit is the one
+and nets, 10% on macros and 30 ps of uncertainty. For placed runs it comes from the stage's own
+timing report with ideal clocks and placement parasitics, and hold is not timed. For routed runs it
+comes from the sign-off command's report (extracted parasitics, propagated clocks), with hold at FF. The RTL and flow commit is the one
 whose files the run read.
 
 .. list-table::
@@ -42,10 +43,34 @@ whose files the run read.
      - not run
      - die 810.4 x 428.0 um
 
+   * - slice-route-1
+     - 311008c
+     - flt_slice
+     - GDS, whole sign-off
+     - +22.3
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 15,779 cells, 47.4%
+
+   * - slice-route-2
+     - 41edc26
+     - flt_slice
+     - GDS, whole sign-off
+     - +23.2
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 15,757 cells, 47.4%
+
 Records
 -------
 
 * ``slice_place_1.rst``: first slice placement with the engine.
+* ``slice_route_1.rst``: the slice's first clock tree, routing, GDS and whole sign-off (slice-route-1
+  and slice-route-2).
 
 The top run has no record of its own yet. Its report excerpt (``reports/4_place_slack.rpt``)::
 
