@@ -673,4 +673,39 @@ the cell estimates.
 Cell counts
 ~~~~~~~~~~~
 
-The measured cell counts are filled in from the first synthesis.
+The first syntheses gave the counts below (synthesis reports of the runs slice-place-1 and
+top-place-1). ``RQ_DEPTH`` is 12, the largest accepted depth, because both levels come out under
+their estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Slice
+     - Top
+     - Block
+   * - cells after synthesis
+     - 11,441
+     - 14,760
+     - 106,288
+   * - registers
+     - 4,007
+     - 6,717
+     -
+   * - estimate
+     - 21,000
+     - 17,000
+     - 185,000
+   * - shortfall
+     - 45%
+     - 13%
+     - 43%
+
+Placement, the clock tree and hold repair add about 4,300 cells to each slice (15,757 placed cells
+in run slice-route-2, without taps and fill), which brings the block to about 141,000 placed cells.
+
+The slice is short of its estimate because its datapath is narrower in cells than the estimate
+assumed. The eight 112-bit comparators and the move multiplexer map to wide AND-OR cells of the
+library, and the replay queue, at 12 entries of 140 bits, is the only large register array. Nothing
+was added to reach the estimate and no function was left out.

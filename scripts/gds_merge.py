@@ -41,9 +41,13 @@ if len(tops) != 1:
     fail(f"the DEF gives {len(tops)} top cells")
 design = tops[0]
 
+# STANDARD CELLS
+for path in args.cells:
+    layout.read(path)
+
 # HARDENED BLOCKS
-# A block's own cells are taken by name, and the cell libraries fill them below, so that a
-# standard cell used at both levels is drawn once.
+# A block's cells are taken by name where the design already has them, so a standard cell used at
+# both levels is drawn once. The rest, such as the block's own vias, are copied from the block.
 for path in args.block:
     block_layout = db.Layout()
     block_layout.read(path)
@@ -54,23 +58,29 @@ for path in args.block:
     target = layout.cell(block_top.name)
     if target is None or not target.is_ghost_cell():
         fail(f"{block_top.name} from {path} is not a placeholder of the design")
-    for index in block_top.called_cells():
-        name = block_layout.cell(index).name
-        if layout.cell(name) is None:
-            layout.create_cell(name).ghost_cell = True
     layers = db.LayerMapping()
     layers.create_full(layout, block_layout)
+    copied = 0
+    for index in block_layout.each_cell_bottom_up():
+        source = block_layout.cell(index)
+        if source.name == block_top.name:
+            continue
+        if layout.cell(source.name) is not None:
+            continue
+        copy = layout.create_cell(source.name)
+        copy.copy_shapes(source, layers)
+        for instance in source.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = layout.cell(block_layout.cell(instance.cell_index).name).cell_index()
+            copy.insert(array)
+        copied += 1
     target.copy_shapes(block_top, layers)
     for instance in block_top.each_inst():
         array = instance.cell_inst.dup()
         array.cell_index = layout.cell(block_layout.cell(instance.cell_index).name).cell_index()
         target.insert(array)
     target.ghost_cell = False
-    print(f"gds_merge: block {block_top.name} from {path}, {len(block_top.called_cells())} cells below it")
-
-# STANDARD CELLS
-for path in args.cells:
-    layout.read(path)
+    print(f"gds_merge: block {block_top.name} from {path}, {copied} of its cells copied")
 
 for top in layout.top_cells():
     if top.cell_index() != design.cell_index():

@@ -20,7 +20,7 @@ set bitmap_macros {{u_hop_even R0} {u_hop_odd MY}}
 # PINS
 set pin_edge top
 set pin_layer M5
-set pin_pitch 0.192            ;# four M5 tracks
+set pin_pitch 0.288            ;# six M5 tracks, so that the top reaches every pin from its strip
 
 # ROUTING
 set min_routing_layer M2

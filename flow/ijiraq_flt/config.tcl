@@ -1,7 +1,7 @@
 # FLOORPLAN
 set core_margin 1.62               ;# core to die edge, room for pins; six rows
-set hub_width 60.0                 ;# west hub, lookup ports to dispatch and merge
-set strip_height 28.0              ;# north and south strips between slice rows and core edge
+set hub_width 70.0                 ;# west hub, lookup ports to dispatch and merge
+set strip_height 40.0              ;# north and south strips between slice rows and core edge
 set channel_width 10.0             ;# plain channels between slices, 12 um at most
 set row_halo 2.0                   ;# free edge between standard-cell rows and a slice
 set tap_distance 25.0
@@ -24,7 +24,7 @@ set bump_straps_m9 {-5.0 0.0 5.0}  ;# M9 straps under each 16 um pad, offsets fr
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M4
+set min_clock_layer M6                ;# tree on the two widest layers that the top routes
 set strip_fast_layers M4-M6        ;# lookup requests, responses and credits
 set strip_slow_layers M2-M3        ;# update bus, completions, events and scan
 
