@@ -65,3 +65,9 @@ driver = "BUFx4_ASAP7_75t_R"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# COVERAGE
+[[coverage.exclude]]
+module = "flt_engine"
+text = ["default: begin"]
+reason = "the engine state register leaves reset at START and moves only between the thirteen named states, so no input reaches the three unused codes that the default arm returns to START"

@@ -61,6 +61,19 @@ package tb_flt_pkg;
     return int'(r[181:174]);
   endfunction
 
+  // Home of the lookups that flood an insert's slice while it runs, and what REPLAYS must do
+  localparam int PROBE_NONE = 0;
+  localparam int PROBE_HELD = 1;   // grows
+  localparam int PROBE_FREE = 2;   // stays
+
+  function automatic logic [10:0] rec_probe_home(record_t r);
+    return r[173:163];
+  endfunction
+
+  function automatic int rec_probe(record_t r);
+    return int'(r[162:161]);
+  endfunction
+
   function automatic logic [111:0] rec_key(record_t r);
     return r[111:0];
   endfunction

@@ -14,6 +14,7 @@ module tb_ijiraq_flt;
   localparam int  RUN_LIMIT = 60000;     // watchdog, core cycles
   localparam int  MAX_ERRORS_SHOWN = 40;
   localparam int  HISTORY = 4096;
+  localparam int  HUB_HELD = 6;          // input buffer (2) and hash register (1) of each port
 
   // LOOKUP MODES
   localparam int LK_OFF      = 0;
@@ -24,6 +25,7 @@ module tb_ijiraq_flt;
   localparam int LK_SWEEP    = 5;        // every pool key once
   localparam int LK_SINGLE   = 6;        // one lookup into an idle block
   localparam int LK_NEAR_MIX = 7;        // port 0 alternates the rows around one home and other slices
+  localparam int LK_ONE_PORT = 8;        // port lk_port alone, to slice lk_slice
 
   // COUNTER SLOTS, IN REGISTER ORDER FROM LOOKUPS
   localparam int C_LOOKUPS = 0;
@@ -171,6 +173,7 @@ module tb_ijiraq_flt;
   bit               out_strict [2][65536];
   int               out_epoch [2][65536];
   int               outstanding = 0;
+  int               outstanding_max = 0;
 
   // LOOKUP GENERATOR
   int               lk_mode = LK_OFF;
@@ -178,6 +181,7 @@ module tb_ijiraq_flt;
   bit               lk_fickle = 0;            // change a waiting request now and then
   bit               lk_strict = 0;            // latency must be exactly LATENCY
   int               lk_slice = 0;
+  int               lk_port = 0;
   int               near_ids [MAX_KEYS];
   int               near_count = 0;
   int               sweep_pos = 0;
@@ -186,6 +190,12 @@ module tb_ijiraq_flt;
   int               lk_id [2];
   logic [15:0]      tag_seq [2];
   bit               echo_lookups = 0;         // look up each completed update's key on both ports
+  int               shot_id [2];              // lookups offered in cycle shot_cycle alone
+  longint           shot_cycle = -1;
+  longint           shot_taken = -1;          // cycle in which port 0 took its shot
+  int               shot_offset = -1;         // shot_cycle from the setup phase of the next CTRL write
+  bit               ctrl_watch = 0;
+  longint           ctrl_setup = -1;          // core cycle that saw the setup phase of the CTRL write
   int               echo_id = -1;
   longint           accepted [2];
 
@@ -412,6 +422,11 @@ module tb_ijiraq_flt;
         slice_id = (lk_slice + 1 + int'($urandom_range(6))) % SLICES;
         return slice_count[slice_id] == 0 ? -1 : slice_keys[slice_id][$urandom_range(slice_count[slice_id] - 1)];
       end
+      LK_ONE_PORT: begin
+        if (port != lk_port || slice_count[lk_slice] == 0)
+          return -1;
+        return slice_keys[lk_slice][$urandom_range(slice_count[lk_slice] - 1)];
+      end
       default:
         return -1;
     endcase
@@ -545,6 +560,8 @@ module tb_ijiraq_flt;
         out_strict[p][lk_tag[p]] = lk_strict;
         out_epoch[p][lk_tag[p]] = table_epoch;
         outstanding++;
+        if (outstanding > outstanding_max)
+          outstanding_max = outstanding;
         accepted[p]++;
         count[C_LOOKUPS]++;
         rsp_quiet = 0;
@@ -552,6 +569,16 @@ module tb_ijiraq_flt;
           fail($sformatf("port %0d accepted a lookup during the clear's sweep", p));
       end
     end
+
+    // LOOKUPS TIMED AGAINST A CTRL WRITE
+    if (ctrl_watch && apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1 && apb_paddr[11:2] == '0) begin
+      ctrl_watch = 0;
+      ctrl_setup = now;
+      if (shot_offset >= 0)
+        shot_cycle = now + shot_offset;
+    end
+    if (now == shot_cycle && take[0])
+      shot_taken = now;
 
     // THROUGHPUT WINDOW
     if (workload_window > 0) begin
@@ -666,6 +693,9 @@ module tb_ijiraq_flt;
       renew = take[p] || !lk_valid[p] || (lk_fickle && $urandom_range(99) < 20);
       if (echo_id >= 0) begin
         next_id = echo_id;
+        renew = 1;
+      end else if (shot_cycle == now + 1) begin
+        next_id = shot_id[p];
         renew = 1;
       end else if (lk_mode == LK_OFF) begin
         renew = 1;
@@ -1142,6 +1172,18 @@ module tb_ijiraq_flt;
     run_updates();
     echo_lookups = 0;
     lookup_all();
+
+    // Dense regions in every slice with colliding steps, then half of each deleted and refilled
+    expect_marker(KIND_PHASE);
+    lookups(LK_RANDOM, 50);
+    run_updates();
+    lookup_all();
+    expect_marker(KIND_PHASE);
+    lookups(LK_RANDOM, 50);
+    echo_lookups = 1;
+    run_updates();
+    echo_lookups = 0;
+    lookup_all();
     check_counters();
   endtask
 
@@ -1153,13 +1195,25 @@ module tb_ijiraq_flt;
     drain();
     expect_marker(KIND_PHASE);
 
-    // One long chain at a time under lookups of its rows from both ports
+    // One long chain at a time under lookups of its rows from both ports. A chain with a probe
+    // home runs under lookups of that home alone, which at least 16 of its moves hold. The
+    // replay queue must fill, and behind it the slice's input storage and the hub's buffers of
+    // both ports, since dispatch holds a lookup back only for want of a request credit.
     while (rec_kind(records[up_next]) inside {KIND_INSERT, KIND_DELETE}) begin
-      record_t r;
+      record_t     r;
+      logic [31:0] start_count;
+      logic [31:0] after;
       r = records[up_next];
-      set_near(int'(rec_slice(r)), int'(rec_home(r)) + 8, 28);
-      lk_slice = int'(rec_slice(r));
-      lookups(rec_moves(r) > 8 ? LK_NEAR_MIX : LK_NEAR, 100);
+      if (rec_probe(r) != PROBE_NONE) begin
+        reg_read(ADDR_REPLAYS, start_count);
+        outstanding_max = 0;
+        set_near(int'(rec_slice(r)), int'(rec_probe_home(r)), 1);
+        lookups(LK_NEAR, 100);
+      end else begin
+        set_near(int'(rec_slice(r)), int'(rec_home(r)) + 8, 28);
+        lk_slice = int'(rec_slice(r));
+        lookups(rec_moves(r) > 8 ? LK_NEAR_MIX : LK_NEAR, 100);
+      end
       repeat (6) @(posedge clk);
       up_stop = up_next + 1;
       up_hold = 0;
@@ -1167,10 +1221,47 @@ module tb_ijiraq_flt;
         @(posedge clk);
       repeat (20) @(posedge clk);
       drain();
+      if (rec_probe(r) != PROBE_NONE) begin
+        reg_read(ADDR_REPLAYS, after);
+        if (after - start_count < RQ_DEPTH)
+          fail($sformatf("slice %0d: %0d replays under lookups of home %0d during a chain of %0d moves, fewer than the %0d queue entries",
+                         rec_slice(r), after - start_count, rec_probe_home(r), rec_moves(r), RQ_DEPTH));
+        if (outstanding_max < RQ_DEPTH + IN_DEPTH + HUB_HELD)
+          fail($sformatf("slice %0d: at most %0d lookups in flight while its replay queue was full, expected %0d",
+                         rec_slice(r), outstanding_max, RQ_DEPTH + IN_DEPTH + HUB_HELD));
+      end
     end
     reg_read(ADDR_REPLAYS, replays);
     if (replays < RQ_DEPTH)
       fail($sformatf("REPLAYS reads %0d after the long chains, fewer than the %0d queue entries", replays, RQ_DEPTH));
+
+    // One-move chains, each under a flood of lookups of one home. The fence holds such a lookup
+    // in the cycle without an engine access between the move's source read and its destination
+    // write exactly when a row of its window is the source's or the destination's row.
+    expect_marker(KIND_PHASE);
+    while (rec_kind(records[up_next]) inside {KIND_INSERT, KIND_DELETE}) begin
+      record_t     r;
+      logic [31:0] after;
+      r = records[up_next];
+      set_near(int'(rec_slice(r)), int'(rec_probe_home(r)), 1);
+      lookups(LK_NEAR, 100);
+      repeat (6) @(posedge clk);
+      up_stop = up_next + 1;
+      up_hold = 0;
+      while (up_next < up_stop || up_busy)
+        @(posedge clk);
+      repeat (20) @(posedge clk);
+      drain();
+      reg_read(ADDR_REPLAYS, after);
+      if (rec_probe(r) == PROBE_HELD && after == replays)
+        fail($sformatf("slice %0d: no replay while a move from bucket %0d to %0d ran under lookups of home %0d",
+                       rec_slice(r), rec_home(r) + 11'd2, rec_home(r) + 11'd9, rec_probe_home(r)));
+      if (rec_probe(r) == PROBE_FREE && after != replays)
+        fail($sformatf("slice %0d: %0d replays of home %0d, whose window shares no row with the move from %0d to %0d",
+                       rec_slice(r), after - replays, rec_probe_home(r), rec_home(r) + 11'd2, rec_home(r) + 11'd9));
+      replays = after;
+    end
+
     expect_marker(KIND_PHASE);
     lookups(LK_RANDOM, 50);
     run_updates();
@@ -1201,6 +1292,20 @@ module tb_ijiraq_flt;
       fail($sformatf("one slice served %0d lookups in 1500 cycles", taken));
     if ((accepted[0] - start[0]) - (accepted[1] - start[1]) > 4 || (accepted[1] - start[1]) - (accepted[0] - start[0]) > 4)
       fail("dispatch does not alternate between the ports");
+    drain();
+
+    // One port to one slice in every cycle: each slice answers one port in each cycle
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < 2; p++) begin
+        lk_slice = s;
+        lk_port = p;
+        lookups(LK_ONE_PORT, 100);
+        repeat (30) @(posedge clk);
+        start[p] = accepted[p];
+        repeat (200) @(posedge clk);
+        if (accepted[p] - start[p] < 200 - 2)
+          fail($sformatf("slice %0d took %0d lookups of port %0d in 200 cycles", s, accepted[p] - start[p], p));
+      end
     drain();
     lookup_all();
     check_counters();
@@ -1302,6 +1407,55 @@ module tb_ijiraq_flt;
     wait_ready();
     clear_window = 0;
     single_lookups(4);
+    check_counters();
+
+    // Both ports look up two stored keys of one slice in a cycle chosen against the CTRL.CLEAR
+    // write, until a pair is taken in the last cycle with the readies up. The first clear measures
+    // that cycle from the setup phase, and each try moves the aim by the cycle that it missed by.
+    // The pair must still find both keys, and the slice's credits must stay exact, which the flood
+    // during a long chain of the same slice below checks.
+    expect_marker(KIND_PHASE);
+    begin
+      int offset;
+      int landed;
+      offset = -1;
+      landed = 0;
+      while (rec_kind(records[up_next]) == KIND_INSERT) begin
+        if (landed > 0) begin
+          skip_updates();
+        end else begin
+          shot_id[0] = rec_key_id(records[up_next]);
+          shot_id[1] = rec_key_id(records[up_next + 1]);
+          run_updates();
+          shot_offset = offset;
+          shot_taken = -1;
+          ctrl_watch = 1;
+          clear_table(0);
+          if (offset < 0)
+            offset = int'(clear_last_ready - ctrl_setup);
+          else if (shot_taken == clear_last_ready)
+            landed++;
+          else if (shot_taken >= 0)
+            offset++;
+          else
+            offset--;
+          shot_cycle = -1;
+          shot_offset = -1;
+          drain();
+        end
+        expect_marker(KIND_CLEAR);
+      end
+      if (landed == 0)
+        fail("no lookup pair was taken in the last ready cycle before a clear");
+    end
+    expect_marker(KIND_PHASE);
+    run_updates();
+    drain();
+    expect_marker(KIND_PHASE);
+    lk_slice = int'(rec_slice(records[up_next]));
+    lookups(LK_SLICE, 100);
+    run_updates();
+    lookup_all();
     check_counters();
   endtask
 
@@ -1406,6 +1560,42 @@ module tb_ijiraq_flt;
     end
     single_lookups(4);
     check_counters();
+
+    // Two SEED reads back to back, with short core resets whose flag reaches the APB side around
+    // the end of the first read, while its handshake returns. Each read ends normally with SEED
+    // or with pslverr and read data 0, and never hangs.
+    begin
+      logic [31:0] first;
+      logic [31:0] second;
+      logic        first_error;
+      logic        second_error;
+      int          first_waits;
+      int          second_waits;
+      u_apb.back_to_back(1'b0, ADDR_SEED, 32'h0, 1'b0, ADDR_SEED, 32'h0,
+                         first, first_error, first_waits, second, second_error, second_waits);
+      for (int lead = -3; lead <= 3; lead++) begin
+        int length;
+        length = first_waits;
+        fork
+          u_apb.back_to_back(1'b0, ADDR_SEED, 32'h0, 1'b0, ADDR_SEED, 32'h0,
+                             first, first_error, first_waits, second, second_error, second_waits);
+          begin
+            repeat (length + lead) @(posedge pclk);
+            core_reset(10);
+          end
+        join
+        if (first_waits < 0 || second_waits < 0 ||
+            !(first_error === 1'b1 ? first === 32'h0 : first === SEED_RESET) ||
+            !(second_error === 1'b1 ? second === 32'h0 : second === SEED_RESET))
+          fail($sformatf("SEED reads across a core reset %0d pclk cycles after the first read's own length: %h pslverr %b after %0d waits, %h pslverr %b after %0d waits",
+                         lead, first, first_error, first_waits, second, second_error, second_waits));
+        wait_ready();
+        wait_registers();
+        first_waits = length;
+      end
+    end
+    single_lookups(2);
+    check_counters();
   endtask
 
   task automatic run_apbreset();
@@ -1461,6 +1651,35 @@ module tb_ijiraq_flt;
     wait_updates();
     drain();
     lookup_all();
+    check_counters();
+
+    // The core clock slowed to 25 ns for a few accesses, so that each access after the first starts
+    // while the core side still holds the acknowledge of the one before
+    begin
+      logic [31:0] first;
+      logic [31:0] second;
+      logic        first_error;
+      logic        second_error;
+      int          first_waits;
+      int          second_waits;
+      real         period;
+      period = clk_period;
+      clk_period = 25.0;
+      repeat (4) @(posedge clk);
+      u_apb.back_to_back(1'b1, ADDR_SEED, 32'h2468_ACE1, 1'b0, ADDR_SEED, 32'h0,
+                         first, first_error, first_waits, second, second_error, second_waits);
+      if (first_error !== 1'b0 || second_error !== 1'b0 || second !== 32'h2468_ACE1 || first_waits < 0 || second_waits < 0)
+        fail($sformatf("SEED write and read with a slow core clock: pslverr %b %b, read %h", first_error, second_error, second));
+      u_apb.back_to_back(1'b1, ADDR_SEED, SEED_RESET, 1'b0, ADDR_STATUS, 32'h0,
+                         first, first_error, first_waits, second, second_error, second_waits);
+      if (first_error !== 1'b0 || second_error !== 1'b0 || second !== 32'h1 || first_waits < 0 || second_waits < 0)
+        fail($sformatf("SEED write and STATUS read with a slow core clock: pslverr %b %b, read %h", first_error, second_error,
+                       second));
+      clk_period = period;
+      repeat (4) @(posedge clk);
+    end
+    reg_expect(ADDR_SEED, SEED_RESET);
+    single_lookups(2);
     check_counters();
   endtask
 
@@ -1538,6 +1757,20 @@ module tb_ijiraq_flt;
     lookups(LK_RANDOM, 50);
     run_updates();
     lookup_all();
+
+    // Seeds that leave every key's slice and home as they are: no clear, and the table stays whole
+    while (rec_kind(records[up_next]) == KIND_SEED && rec_phase(records[up_next]) == 1) begin
+      new_seed = rec_key(records[up_next])[31:0];
+      expect_marker(KIND_SEED);
+      reg_write(ADDR_SEED, new_seed);
+      reg_expect(ADDR_SEED, new_seed);
+      seed = new_seed;
+      rehash_pool();
+      lookup_all();
+      lookups(LK_RANDOM, 50);
+      run_updates();
+      lookup_all();
+    end
 
     // SEED, then a clear, with the ports quiet
     new_seed = rec_key(records[up_next])[31:0];
