@@ -199,19 +199,17 @@ module flt_core_regs
     endcase
   end
 
+  // The read data has no reset. A core reset can fall while the acknowledge of a served read is still
+  // on its way through the APB side's synchronizer, and that read must then return what was served.
   flt_clock_gate u_rdata_gate (
     .clk     (clk),
-    .en      ((serve & !apb_write) | !rst_n),
+    .en      (serve & !apb_write),
     .test_en (scan_en),
     .gclk    (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-    end else begin
-      core_rdata <= read_value;
-    end
+    core_rdata <= read_value;
   end
 
 endmodule
