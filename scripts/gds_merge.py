@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import re
 import sys
 
@@ -23,15 +24,16 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # DEF WITH EMPTY CELLS
-# Every cell comes in as an empty placeholder, so that no LEF abstract ends up in the GDS. The
-# LEF files are named here by full path, since the technology file's own path counts from the DEF.
+# The DEF is read with the LEF abstracts, which the reader needs to place turned and mirrored
+# instances, and every LEF macro is then emptied, so that no abstract ends up in the GDS. The LEF
+# files are named by full path, since the reader takes a relative one from the DEF's folder.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = args.lef
+config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
-config.macro_resolution_mode = 2
+config.macro_resolution_mode = 1
 options.lefdef_config = config
 
 layout = db.Layout()
@@ -40,6 +42,15 @@ tops = layout.top_cells()
 if len(tops) != 1:
     fail(f"the DEF gives {len(tops)} top cells")
 design = tops[0]
+
+macros = set()
+for path in args.lef:
+    macros.update(re.findall(r"^\s*MACRO\s+(\S+)", open(path).read(), re.M))
+for index in design.called_cells():
+    cell = layout.cell(index)
+    if cell.name in macros:
+        cell.clear()
+        cell.ghost_cell = True
 
 # STANDARD CELLS
 for path in args.cells:

@@ -16,6 +16,7 @@ LEFS += $(SLICE_VIEWS)/flt_slice.lef
 LIBS += $(SLICE_VIEWS)/flt_slice_SS.lib
 FAST_LIBS += $(SLICE_VIEWS)/flt_slice_FF.lib
 ijiraq_flt_BLOCK_GDS = $(FLOW_BUILD)/flt_slice/6_final.gds
+ijiraq_flt_BLOCK_NETLISTS = $(FLOW_BUILD)/flt_slice/6_final.v
 $(OUT)/synth.inputs: $(SLICE_VIEWS)/flt_slice_SS.lib
 $(OUT)/1_floorplan.inputs: $(SLICE_VIEWS)/flt_slice.lef
 endif
