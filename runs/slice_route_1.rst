@@ -77,6 +77,36 @@ Sign-off of slice-route-2 passed every check but the mutants, whose run stopped 
 was being changed during it (``excerpts/slice_route_2_signoff.txt``). The slice is not signed off
 until a whole run gives SIGNOFF PASS.
 
+slice-route-3 (commit 45bac79)
+------------------------------
+
+The slice's pins now stand six M5 tracks apart (0.288 um), for the top's routing, and the bench has
+its directed checks for the mutants. The whole sign-off gave SIGNOFF PASS, the first for the slice
+(``excerpts/slice_route_3_signoff.txt``); ``signoff.csv`` holds its figures::
+
+   SIGNOFF PASS flt_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-3
+   * - setup slack, SS, functional and shift
+     - +15.8 ps, +2,744 ps
+   * - hold slack, FF and SS
+     - +2.0 ps, +15.2 ps
+   * - clock insertion at the registers, SS and FF; skew
+     - 205 ps, 121 ps; 42.8 ps
+   * - placed cells, utilization
+     - 15,194, 47.2%
+   * - static IR drop, power at SS
+     - 0.41%, 68.0 mW
+   * - coverage, mutants (all, control)
+     - 100% and 100%; 30 of 30, 18 of 20
+
+Hold at FF has only 2.0 ps in hand, and flat timing at the top can read a block's hold a few ps worse
+than the block alone.
+
 Not done or unchecked
 ---------------------
 

@@ -1,0 +1,16 @@
+name,figure,value
+flt_slice,bench_lookup_latency_cycles,9
+flt_slice,bench_lookups_per_kcycle,2000
+flt_slice,bench_move_step_cycles,2
+flt_slice,cell_area_um2,2681.03
+flt_slice,core_area_um2,30990.1
+flt_slice,die_area_um2,32141.3
+flt_slice,excepted_endpoints,0
+flt_slice,exceptions,4
+flt_slice,hold_slack_ns,0.001957
+flt_slice,period_ns,0.943
+flt_slice,power_mw,67.9815
+flt_slice,setup_slack_ns,0.015759
+flt_slice,synth_cells,11431
+flt_slice,timed_endpoints,19094
+flt_slice,wire_length_um,264214
