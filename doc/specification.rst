@@ -345,7 +345,10 @@ Clocking
 The constraints name each clock after its port. Setup uncertainty is 30 ps and hold uncertainty 10 ps in
 all modes. Only the top has ``pclk``. Each level has one clock root. The top's tree reaches the hub
 registers, the strip registers and each slice's ``clk`` pin, balanced with the insertion delay that the
-slice's timing model gives. Macro clock pins hang on the register tree. Register groups with an
+slice's timing model gives. Macro clock pins hang on the register tree, each through a buffer of its own
+fed from above the nearest free-running leaf. The skew between any two registers of one level, at SS
+on extracted wires, must stay within 60 ps, which the project's clock check holds each level to.
+Register groups with an
 enable of their own (FIFO entries, replay-queue entries, response FIFO entries, wide pipeline registers) are
 clocked through an ICG cell (``flt_clock_gate``) whose test enable is ``scan_en``.
 

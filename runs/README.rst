@@ -65,12 +65,48 @@ whose files the run read.
      - 0
      - 15,757 cells, 47.4%
 
+   * - slice-route-3
+     - 45bac79
+     - flt_slice
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +15.8
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 15,194 cells, 47.2%
+
+   * - top-route-1
+     - 59c4cd9
+     - ijiraq_flt
+     - GDS, whole sign-off (fails)
+     - -466.9 (flow, routed)
+     - -82,570 (flow)
+     - -31.8 (flow)
+     - 156%, 448 edges
+     - 25,609 router markers
+     - die 820.4 x 451.7 um
+
+   * - top-route-2
+     - 707775e
+     - ijiraq_flt
+     - detailed routing, not closing
+     - -306.7 (flow, global route)
+     - -66,750 (flow)
+     - -1.2 (flow)
+     - 152%, 425 edges
+     - 600 to 1,050 over rounds 6 to 20
+
+     - die 820.4 x 451.7 um
+
 Records
 -------
 
 * ``slice_place_1.rst``: first slice placement with the engine.
 * ``slice_route_1.rst``: the slice's first clock tree, routing, GDS and whole sign-off (slice-route-1
-  and slice-route-2).
+  to slice-route-3).
+* ``top_route_1.rst``: the top's first clock tree, routing and GDS, the floorplan changes for
+  congestion and the clock tree study (top-route-1 and top-route-2).
 
 The top run has no record of its own yet. Its report excerpt (``reports/4_place_slack.rpt``)::
 
