@@ -90,12 +90,12 @@ whose files the run read.
    * - top-route-2
      - 707775e
      - ijiraq_flt
-     - detailed routing, not closing
-     - -306.7 (flow, global route)
-     - -66,750 (flow)
-     - -1.2 (flow)
+     - GDS, no whole sign-off
+     - -433.6 (flow, routed)
+     - -126,958 (flow)
+     - -193.3 (flow)
      - 152%, 425 edges
-     - 600 to 1,050 over rounds 6 to 20
+     - 874 router markers
 
      - die 820.4 x 451.7 um
 

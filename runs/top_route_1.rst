@@ -59,8 +59,10 @@ the two strip mouths, where the row's dispatch copy and its 2,176 response FIFO 
 
 top-route-2 is the same flow on the RTL with the read-data fix, whose placement came out differently
 (placed -26.0 ps, -94.8 ps after the tree, -306.7 ps on global routes, 152% overflow on 425 edges).
-Its detailed route went from about 3,900 markers to between 600 and 1,050 over its first 20 rounds
-without closing, and was still running when this record was written.
+Its detailed route went from about 3,900 markers to between 600 and 1,050 and then stopped with 874,
+as its router rests after three starts that gain nothing. After repair on extracted wires the flow
+reads -433.6 ps setup (TNS -127 ns) and -193.3 ps hold, so hold repair fails on the detoured nets as
+well. The GDS was written, and no whole sign-off of this run was made.
 
 Clock tree
 ----------
