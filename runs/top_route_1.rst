@@ -96,3 +96,5 @@ Not done or unchecked
 * No RTL change for the top's timing was made. The response merge (a round trip between the FIFOs in
   the strip mouths and the merge in the hub in one cycle) and the single clear net to all eight slices
   are the candidates. The lookup latency is 9 cycles against a limit of 10, so one more stage fits.
+
+.. image:: pictures/ijiraq_flt_route_small.png
