@@ -8,7 +8,8 @@ module flt_clear_ctrl
   input  logic              pipeline_empty, // input, hash and dispatch stages empty, no update outstanding
   input  logic [SLICES-1:0] slice_idle,
   input  logic [SLICES-1:0] slice_ready,
-  output logic              clear_pulse,    // to every slice, also zeroes the request credits
+  output logic              clear_pulse,    // zeroes the request credits
+  output logic [SLICES-1:0] slice_clear,    // clear_pulse again, one register for each slice
   output logic              clear_busy,
   output logic              table_ready,
   output logic              accept_open
@@ -41,6 +42,9 @@ module flt_clear_ctrl
   end
 
   // SEQUENCE
+  // Each slice takes the clear from a register of its own, which holds clear_pulse's value in every
+  // cycle, so that layout can place each row's copies in that row's strip mouth. One register for
+  // both rows stood between them and missed setup by 84 ps to the far slice at global route.
   clear_state_t     state;
   logic [DRAIN_W-1:0] quiet_cycles;
 
@@ -49,8 +53,10 @@ module flt_clear_ctrl
       state        <= IDLE;
       quiet_cycles <= '0;
       clear_pulse  <= 1'b0;
+      slice_clear  <= '0;
     end else begin
       clear_pulse <= 1'b0;
+      slice_clear <= '0;
       case (state)
         IDLE: begin
           quiet_cycles <= '0;
@@ -63,6 +69,7 @@ module flt_clear_ctrl
             quiet_cycles <= '0;
           end else if (quiet_cycles == DRAIN_W'(DRAIN_CYCLES - 1)) begin
             clear_pulse <= 1'b1;
+            slice_clear <= '1;
             state       <= SWEEP_START;
           end else begin
             quiet_cycles <= quiet_cycles + 1'b1;

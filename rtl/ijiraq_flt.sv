@@ -98,6 +98,7 @@ module ijiraq_flt
   // CONTROL
   logic        accept_open;
   logic        clear_pulse;
+  logic [SLICES-1:0] slice_clear;
   logic        clear_busy;
   logic        clear_request;
   logic        table_ready;
@@ -282,7 +283,7 @@ module ijiraq_flt
     .up_in_bucket  (north_up_bucket),
     .up_done       (slice_up_done[0]),
     .up_fail       (slice_up_fail[0]),
-    .clear         (clear_pulse),
+    .clear         (slice_clear[0]),
     .table_ready   (slice_table_ready[0]),
     .idle          (slice_idle[0]),
     .ev_move       (slice_ev_move[0]),
@@ -318,7 +319,7 @@ module ijiraq_flt
     .up_in_bucket  (north_up_bucket),
     .up_done       (slice_up_done[1]),
     .up_fail       (slice_up_fail[1]),
-    .clear         (clear_pulse),
+    .clear         (slice_clear[1]),
     .table_ready   (slice_table_ready[1]),
     .idle          (slice_idle[1]),
     .ev_move       (slice_ev_move[1]),
@@ -354,7 +355,7 @@ module ijiraq_flt
     .up_in_bucket  (north_up_bucket),
     .up_done       (slice_up_done[2]),
     .up_fail       (slice_up_fail[2]),
-    .clear         (clear_pulse),
+    .clear         (slice_clear[2]),
     .table_ready   (slice_table_ready[2]),
     .idle          (slice_idle[2]),
     .ev_move       (slice_ev_move[2]),
@@ -390,7 +391,7 @@ module ijiraq_flt
     .up_in_bucket  (north_up_bucket),
     .up_done       (slice_up_done[3]),
     .up_fail       (slice_up_fail[3]),
-    .clear         (clear_pulse),
+    .clear         (slice_clear[3]),
     .table_ready   (slice_table_ready[3]),
     .idle          (slice_idle[3]),
     .ev_move       (slice_ev_move[3]),
@@ -426,7 +427,7 @@ module ijiraq_flt
     .up_in_bucket  (south_up_bucket),
     .up_done       (slice_up_done[4]),
     .up_fail       (slice_up_fail[4]),
-    .clear         (clear_pulse),
+    .clear         (slice_clear[4]),
     .table_ready   (slice_table_ready[4]),
     .idle          (slice_idle[4]),
     .ev_move       (slice_ev_move[4]),
@@ -462,7 +463,7 @@ module ijiraq_flt
     .up_in_bucket  (south_up_bucket),
     .up_done       (slice_up_done[5]),
     .up_fail       (slice_up_fail[5]),
-    .clear         (clear_pulse),
+    .clear         (slice_clear[5]),
     .table_ready   (slice_table_ready[5]),
     .idle          (slice_idle[5]),
     .ev_move       (slice_ev_move[5]),
@@ -498,7 +499,7 @@ module ijiraq_flt
     .up_in_bucket  (south_up_bucket),
     .up_done       (slice_up_done[6]),
     .up_fail       (slice_up_fail[6]),
-    .clear         (clear_pulse),
+    .clear         (slice_clear[6]),
     .table_ready   (slice_table_ready[6]),
     .idle          (slice_idle[6]),
     .ev_move       (slice_ev_move[6]),
@@ -534,7 +535,7 @@ module ijiraq_flt
     .up_in_bucket  (south_up_bucket),
     .up_done       (slice_up_done[7]),
     .up_fail       (slice_up_fail[7]),
-    .clear         (clear_pulse),
+    .clear         (slice_clear[7]),
     .table_ready   (slice_table_ready[7]),
     .idle          (slice_idle[7]),
     .ev_move       (slice_ev_move[7]),
@@ -609,6 +610,7 @@ module ijiraq_flt
     .slice_idle     (slice_idle),
     .slice_ready    (slice_table_ready),
     .clear_pulse    (clear_pulse),
+    .slice_clear    (slice_clear),
     .clear_busy     (clear_busy),
     .table_ready    (table_ready),
     .accept_open    (accept_open)
