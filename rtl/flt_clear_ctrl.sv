@@ -31,14 +31,14 @@ module flt_clear_ctrl
   logic [SLICES-1:0] idle_seen;
   logic [SLICES-1:0] ready_seen;
 
+  // The registers that sample the slices' status outputs take no reset. A core reset holds for at
+  // least 8 cycles and the slices follow it two cycles later, so their outputs are at their reset
+  // values for the last cycles of every reset and these registers hold them by its end. A reset on
+  // them crossed the die from the reset synchronizer and missed setup by up to 100 ps at the far
+  // strips after the clock tree.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      idle_seen  <= '0;
-      ready_seen <= '0;
-    end else begin
-      idle_seen  <= slice_idle;
-      ready_seen <= slice_ready;
-    end
+    idle_seen  <= slice_idle;
+    ready_seen <= slice_ready;
   end
 
   // SEQUENCE

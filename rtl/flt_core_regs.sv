@@ -133,8 +133,6 @@ module flt_core_regs
       insert_fail_seen <= 1'b0;
       delete_seen      <= 1'b0;
       delete_fail_seen <= 1'b0;
-      move_seen        <= '0;
-      replay_seen      <= '0;
     end else begin
       lookup_seen      <= lookup_accepted;
       hit_seen         <= response_hit;
@@ -142,9 +140,17 @@ module flt_core_regs
       insert_fail_seen <= insert_failed;
       delete_seen      <= delete_done;
       delete_fail_seen <= delete_failed;
-      move_seen        <= slice_move;
-      replay_seen      <= slice_replay;
     end
+  end
+
+  // The registers that sample the slices' status outputs take no reset. A core reset holds for at
+  // least 8 cycles and the slices follow it two cycles later, so their outputs are at their reset
+  // values for the last cycles of every reset and these registers hold them by its end. A reset on
+  // them crossed the die from the reset synchronizer and missed setup by up to 100 ps at the far
+  // strips after the clock tree.
+  always_ff @(posedge clk) begin
+    move_seen   <= slice_move;
+    replay_seen <= slice_replay;
   end
 
   logic [31:0] lookups;

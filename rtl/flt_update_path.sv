@@ -154,15 +154,21 @@ module flt_update_path
   logic [SLICES-1:0] done_seen;
   logic [SLICES-1:0] fail_seen;
 
+  // The registers that sample the slices' status outputs take no reset. A core reset holds for at
+  // least 8 cycles and the slices follow it two cycles later, so their outputs are at their reset
+  // values for the last cycles of every reset and these registers hold them by its end. A reset on
+  // them crossed the die from the reset synchronizer and missed setup by up to 100 ps at the far
+  // strips after the clock tree.
+  always_ff @(posedge clk) begin
+    done_seen <= slice_done;
+    fail_seen <= slice_fail;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_seen    <= '0;
-      fail_seen    <= '0;
       up_cpl_valid <= 1'b0;
       up_cpl_fail  <= 1'b0;
     end else begin
-      done_seen    <= slice_done;
-      fail_seen    <= slice_fail;
       up_cpl_valid <= |done_seen;
       up_cpl_fail  <= |(done_seen & fail_seen);
     end
