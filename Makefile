@@ -54,7 +54,9 @@ export FLOW_TOP = $(TOP)
 export FLOW_OUT = $(OUT)
 export FLOW_RTL = $(RTL)
 export FLOW_SDC = $(SDC)
-export FLOW_THREADS = $(THREADS)
+# Each level pins its layout thread count in its rules.mk, so that its runs repeat exactly
+# whatever THREADS the other tools get.
+export FLOW_THREADS = $(or $($(LEVEL)_THREADS),$(THREADS))
 export FLOW_LIBS = $(LIBS)
 export FLOW_FAST_LIBS = $(FAST_LIBS)
 export FLOW_LEFS = $(LEFS)
@@ -78,7 +80,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl $(CONFIG) $(SDC)
+LAYOUT_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl $(CONFIG) $(SDC) $($(LEVEL)_LAYOUT_INPUTS)
 
 .PHONY: synth floorplan pdn gpl place cts grt route final gds equiv check-floorplan check-floorplan-fails sim early picture \
 	ci-flow ci signoff model clean-level FORCE

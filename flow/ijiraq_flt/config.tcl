@@ -5,7 +5,12 @@ set strip_height 40.0              ;# north and south strips between slice rows 
 set channel_width 10.0             ;# plain channels between slices, 12 um at most
 set row_halo 2.0                   ;# free edge between standard-cell rows and a slice
 set tap_distance 25.0
-set mouth_length 40.0              ;# strip mouth, the stretch of strip beside the hub
+set mouth_length 40.0              ;# strip mouth, from the slice row's west end
+set mouth_back 10.0                ;# and back towards the hub
+set fifo_depth 60.0                ;# hub end that holds a row's response FIFOs
+set update_hub_offset 95.0         ;# update logic band, north of the hub's middle
+set update_hub_size 60.0
+set gcell_size 0.57                ;# global router's gcell, from the die origin (its congestion report)
 set update_width 40.0              ;# region of each strip's update register
 set middle_size 10.0               ;# region at the hub's mid-height for nets to both rows
 set update_channels {north 2 south 1} ;# channel, counted from the west, beside each
@@ -25,8 +30,8 @@ set bump_straps_m9 {-5.0 0.0 5.0}  ;# M9 straps under each 16 um pad, offsets fr
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M6                ;# tree on the two widest layers that the top routes
-set strip_fast_layers M4-M6        ;# lookup requests, responses and credits
-set strip_slow_layers M2-M3        ;# update bus, completions, events and scan
+set strip_fast_layers M4-M6        ;# lookup requests, responses, credits and the update bus
+set strip_slow_layers M2-M3        ;# completions, events and scan
 
 # SCAN
 set scan_chains 16                 ;# the top's own chains, after the 64 of the slices

@@ -38,8 +38,28 @@ set slice_height [microns [$slice_master getHeight]]
 set slice_x0 [snap $hub_width $site_width]
 set column_pitch [expr {$slice_width + [snap $channel_width $site_width]}]
 set core_width [expr {[snap [expr {$slice_x0 + 3 * $column_pitch + $slice_width}] $site_width] + $site_width}]
-set south_y [snap $strip_height $row_height]
-set north_y [snap [expr {$south_y + $slice_height + $channel_width}] $row_height]
+# Each row's pin edge lies on a boundary of the global router's gcells, so the
+# gcells along the pins are whole strip and none is cut by the slice's
+# obstruction: a cut gcell keeps only part of its M5 tracks, and the north
+# row's pin fields overflowed so. The rows move by whole standard-cell rows,
+# into the channel between them.
+proc on_gcell {y step} {
+  # the nearest y = value + k * step (k from -18 to 18) on the gcell grid, in die coordinates
+  set best ""
+  for {set k -18} {$k <= 18} {incr k} {
+    set edge [expr {$::core_margin + $y + $k * $step}]
+    set off [expr {abs($edge / $::gcell_size - round($edge / $::gcell_size))}]
+    if {$off < 1e-6 && ($best eq "" || abs($k) < abs($best))} {
+      set best $k
+    }
+  }
+  if {$best eq ""} {
+    error "no row step puts $y on the gcell grid"
+  }
+  return [expr {$y + $best * $step}]
+}
+set south_y [on_gcell [snap $strip_height $row_height] $row_height]
+set north_y [expr {[on_gcell [snap [expr {$south_y + 2 * $slice_height + $channel_width}] $row_height] $row_height] - $slice_height}]
 set core_height [snap [expr {$north_y + $slice_height + $strip_height}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -176,20 +196,26 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance $pin_min_distan
 swap_scan_flops
 
 # REGIONS
-# The hub holds all of the top's logic, as the data flow has it. The cells
-# that meet a slice row's lookup request, response, credit and table status
-# pins (the row's dispatch copy, response FIFO entries, credit logic and
-# status registers) stand in that row's strip mouth, the strip's first stretch
-# beside the hub, so every hop runs straight along its strip. The update bus
-# takes its one register in each strip beside a channel that splits its two
-# hops evenly: the update logic sits in the hub's north end, so the south
-# register stands one column further west than the north one. The registers
-# that take the completions and events of the slices east of that register
-# stand beside it too, halfway to the hub. The clear, the one such net that
-# reaches both rows, is driven from the hub's east edge at mid-height, where
-# the far slices of both rows are equally near. The reset registers of the
-# slices float free, so the placer puts each on the way to its slice. Buffers
-# that later steps add join no region.
+# The hub holds all of the top's logic, as the data flow has it, and each
+# group that meets a slice row stands where its hops run straight:
+# - The cells on a row's lookup request, credit and clear pins (its dispatch
+#   copy, credit logic and clear registers) stand in the row's strip mouth,
+#   the stretch of strip where the row begins, so the hop to the far slice is
+#   no longer than it must be.
+# - The cells on a row's response and table status pins (its response FIFOs
+#   and status registers) stand in the hub's end beside the row and in the
+#   strip above the hub. In the mouth with the dispatch copy they packed to
+#   over 90% where the hub turns into the strip (run top-route-2).
+# - The update bus takes its one register in each strip beside the channel
+#   given for that row, and the registers that take the completions and events
+#   of the slices east of it stand beside it too. The rest of the update logic
+#   stands in a band of the hub north of its middle, where its hops to the
+#   north and south strip registers are about equal, and its port is near.
+# - A cell on nets to both rows stands at the hub's east edge at mid-height,
+#   where the far slices of both rows are equally near.
+# - The reset registers of the slices, one for each slice, float free, so the
+#   placer puts each on the way to its slice.
+# Buffers that later steps add join no region.
 proc region_of {name box} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
@@ -201,15 +227,25 @@ proc update_box {channel low high} {
   list [expr {$middle - $::update_width / 2}] $low [expr {$middle + $::update_width / 2}] $high
 }
 set core_top [expr {$core_margin + $core_height}]
+set mouth_west [expr {$slice_west - $mouth_back}]
 set mouth_east [expr {$slice_west + $mouth_length}]
 set hub [region_of hub [list $core_margin $core_margin $hub_east $core_top]]
 set regions [dict create \
-  mouth,north [region_of north_mouth [list $core_margin $band_high $mouth_east $core_top]] \
-  mouth,south [region_of south_mouth [list $core_margin $core_margin $mouth_east $band_low]] \
+  mouth,north [region_of north_mouth [list $mouth_west $band_high $mouth_east $core_top]] \
+  mouth,south [region_of south_mouth [list $mouth_west $core_margin $mouth_east $band_low]] \
+  fifo,north [region_of north_fifo [list $core_margin [expr {$band_high - $fifo_depth}] $hub_east $band_high]] \
+  fifo,south [region_of south_fifo [list $core_margin $band_low $hub_east [expr {$band_low + $fifo_depth}]]] \
   update,north [region_of north_update [update_box [dict get $update_channels north] $band_high $core_top]] \
   update,south [region_of south_update [update_box [dict get $update_channels south] $core_margin $band_low]]]
+odb::dbBox_create [dict get $regions fifo,north] {*}[lmap value \
+  [list $core_margin $band_high $mouth_west $core_top] { ord::microns_to_dbu $value }]
+odb::dbBox_create [dict get $regions fifo,south] {*}[lmap value \
+  [list $core_margin $core_margin $mouth_west $band_low] { ord::microns_to_dbu $value }]
 set middle_box [list [expr {$hub_east - $middle_size}] [expr {$middle - $middle_size / 2}] $hub_east [expr {$middle + $middle_size / 2}]]
 dict set regions mouth,both [region_of hub_middle $middle_box]
+dict set regions fifo,both [dict get $regions mouth,both]
+set update_hub [region_of update_hub [list $core_margin [expr {$middle + $update_hub_offset - $update_hub_size / 2}] \
+  $hub_east [expr {$middle + $update_hub_offset + $update_hub_size / 2}]]]
 
 proc movable {inst} {
   expr {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}}
@@ -274,7 +310,8 @@ proc row_cells {pin_pattern {indexes {0 1 2 3 4 5 6 7}}} {
 set placed {}
 foreach {group pin_pattern} {
   update {^up_in_}
-  mouth {^(lk[01]_in_|lk_credit|rsp_|clear$|table_ready$|idle$)}
+  mouth {^(lk[01]_in_|lk_credit|clear$)}
+  fifo {^(rsp_|table_ready$|idle$)}
 } {
   dict for {inst row} [row_cells $pin_pattern] {
     if {[dict exists $placed $inst]} continue
@@ -301,10 +338,14 @@ dict for {inst row} [row_cells {^rst_sync_n$}] {
 }
 foreach inst [$block getInsts] {
   if {[movable $inst] && ![dict exists $placed $inst]} {
-    $hub addInst $inst
+    if {[string match u_update_path.* [$inst getName]]} {
+      $update_hub addInst $inst
+    } else {
+      $hub addInst $inst
+    }
   }
 }
-foreach region [list $hub {*}[dict values $regions]] {
+foreach region [lsort -unique [list $hub $update_hub {*}[dict values $regions]]] {
   puts "floorplan: region [$region getName] holds [llength [$region getRegionInsts]] cells"
 }
 

@@ -24,11 +24,13 @@ buffer_ports
 
 # GLOBAL PLACEMENT
 # Timing-driven against the slices' Liberty, with the clock tree still to
-# come. The chains are then stitched by the flops' places, and an incremental
-# pass takes up the scan wires.
-global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed
+# come, and routability-driven, since the mouths' cells packed to over 90%
+# where the hub turns into each strip and the route overflowed there (run
+# top-route-2). The chains are then stitched by the flops' places, and an
+# incremental pass takes up the scan wires.
+global_placement -timing_driven -routability_driven -virtual_cts -density $place_density -random_seed $place_seed
 stitch_top_chains
-global_placement -incremental -timing_driven -virtual_cts -density $place_density
+global_placement -incremental -timing_driven -routability_driven -virtual_cts -density $place_density
 
 # The regions only guide global placement. The legalizer keeps every cell
 # outside a region that is not its own, so they go before any buffer is

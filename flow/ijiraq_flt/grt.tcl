@@ -10,13 +10,15 @@ set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}]
 set reports $flow_out/reports
 
 # GLOBAL ROUTE
-# The corner where the hub meets each strip overflows by about a third on a few hundred gcell
-# edges. The route goes on with that overflow, which the report keeps, and detailed routing is left
-# to clear it.
-global_route -congestion_report_file $reports/5_grt_congestion.rpt -congestion_iterations 50 \
-  -allow_congestion
+# A route that overflows stops the stage. Its congestion report is written only then, so the one of
+# an earlier run is removed first.
+file delete -force $reports/5_grt_congestion.rpt $reports/5_grt_congestion_after.rpt
+global_route -congestion_report_file $reports/5_grt_congestion.rpt -congestion_iterations 50
 
 # REPAIR ON GLOBAL ROUTES
+# The layout tool's own settings for this repair (a higher effort, and room for long late nets)
+# stand in its hook.
+source tools/hooks/grt_repair.tcl
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -hold -hold_margin 5

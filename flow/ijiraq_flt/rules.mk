@@ -3,8 +3,10 @@ ijiraq_flt_DESIGN = design.json
 ijiraq_flt_SDC = constraints/ijiraq_flt_func.sdc constraints/ijiraq_flt_scan.sdc
 ijiraq_flt_WORK = flow_top
 ijiraq_flt_RESETS = rst_n presetn
+ijiraq_flt_THREADS = 8
 ijiraq_flt_LAYOUT_INPUTS = flow/ijiraq_flt/scan_chains.tcl flow/ijiraq_flt/strip_nets.tcl flow/ijiraq_flt/timing_report.tcl \
-	$(SLICE_VIEWS)/flt_slice.lef $(SLICE_VIEWS)/flt_slice_SS.lib
+	tools/hooks/grt_repair.tcl \
+	$(SLICE_VIEWS)/flt_slice.lef $(SLICE_VIEWS)/flt_slice_SS.lib $(SLICE_VIEWS)/flt_slice_FF.lib
 
 # SLICE VIEWS
 # The top reads the slice as a hardened partition: its abstract and its
@@ -18,7 +20,10 @@ FAST_LIBS += $(SLICE_VIEWS)/flt_slice_FF.lib
 ijiraq_flt_BLOCK_GDS = $(FLOW_BUILD)/flt_slice/6_final.gds
 ijiraq_flt_BLOCK_NETLISTS = $(FLOW_BUILD)/flt_slice/6_final.v
 $(OUT)/synth.inputs: $(SLICE_VIEWS)/flt_slice_SS.lib
-$(OUT)/1_floorplan.inputs: $(SLICE_VIEWS)/flt_slice.lef
+# Every layout stage reads the slice's views, so they are built first and their content is part
+# of each stage's stamp.
+$(foreach stage,1_floorplan 2_pdn 3_gpl 4_place 5_cts 5_grt 5_route 6_final,$(OUT)/$(stage).inputs): \
+	$(SLICE_VIEWS)/flt_slice.lef $(SLICE_VIEWS)/flt_slice_SS.lib $(SLICE_VIEWS)/flt_slice_FF.lib
 endif
 
 # SLICE ABSTRACT
