@@ -327,7 +327,7 @@ flat-run:
 # 0 with BENCH PASS as its last line.
 design_field = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(DESIGN) $(1))
 BENCH_TOP = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN))
-SIM_FILES = $(RTL) $(wildcard macros/*.sv) $(call design_field,files)
+SIM_FILES = $(RTL) $(wildcard macros/*.sv) tb/models/icg_model.sv $(call design_field,files)
 
 sim:
 	mkdir -p $(OUT)/sim
