@@ -30,8 +30,11 @@ set bump_straps_m9 {-5.0 0.0 5.0}  ;# M9 straps under each 16 um pad, offsets fr
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M6                ;# tree on the two widest layers that the top routes
-set strip_fast_layers M4-M6        ;# lookup requests, responses, credits and the update bus
-set strip_slow_layers M2-M3        ;# completions, events and scan
+set strip_fast_layers M4-M6        ;# lookup requests, responses and credits
+set strip_slow_layers M2-M3        ;# update bus, completions, events and scan
+set strip_repeater_cell BUFx12f_ASAP7_75t_L ;# repeaters of the fast nets
+set strip_repeater_pitch 120.0     ;# um between them along a strip
+set strip_repeater_offset 4.0      ;# um from the slices' pin edge into the strip
 
 # SCAN
 set scan_chains 16                 ;# the top's own chains, after the 64 of the slices

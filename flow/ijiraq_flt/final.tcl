@@ -24,10 +24,10 @@ check_placement -verbose
 check_supplies
 
 # ROUTE CHECKS
-# The top's route does not close yet, so wiring faults and router markers are reported, and the
-# sign-off's routing check judges them, rather than stopping the hand-off files.
 set faults [check_wiring]
-puts "final: $faults wiring faults after fill"
+if {$faults} {
+  error "$faults wiring faults after fill"
+}
 detailed_route -check_only -output_drc $reports/6_final_drc.rpt
 
 # HAND-OFF FILES
@@ -35,7 +35,7 @@ detailed_route -check_only -output_drc $reports/6_final_drc.rpt
 save_stage 6_final
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $flow_out/6_final.v
 write_sdc $flow_out/6_final.sdc
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_out/6_final.spef
 
 # FINAL TIMING

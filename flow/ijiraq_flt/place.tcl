@@ -14,6 +14,9 @@ set_dont_use [get_lib_cells -quiet [lsearch -all -inline -not $::env(FLOW_DONT_U
 # which the strip hops need to close in one cycle.
 set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}]
 
+# STRIP REPEATERS
+source flow/ijiraq_flt/strip_repeaters.tcl
+
 # REPAIR
 # The top is far from full, so repair may spend area freely for speed, and it
 # goes on to close every end within reach where the worst still misses.

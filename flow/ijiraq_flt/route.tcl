@@ -10,6 +10,8 @@ set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}]
 set reports $flow_out/reports
 
 # DETAILED ROUTE
+# The layout tool's own setting for this route (its effort) stands in its hook.
+source tools/hooks/route_effort.tcl
 global_route -congestion_iterations 50
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -droute_end_iter 64
