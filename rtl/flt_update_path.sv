@@ -80,12 +80,26 @@ module flt_update_path
     held_index <= up_req_index;
   end
 
+  // The south strip register takes the request from copies of its own, so that no net runs from one
+  // strip to the other. A shared net was routed down a channel between the slices, where no buffer
+  // can stand, and broke the slew limit at the south register.
+  logic                 south_held_op;
+  logic [KEY_W-1:0]     south_held_key;
+  logic [INDEX_W-1:0]   south_held_index;
+
+  always_ff @(posedge held_clk) begin
+    south_held_op    <= up_req_op;
+    south_held_key   <= up_req_key;
+    south_held_index <= up_req_index;
+  end
+
   // HASH REGISTER
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0]          hash;             // slice and bucket use bits 13 to 0
   // verilator lint_on UNUSEDSIGNAL
   logic [SLICES-1:0]    route;
   logic [BUCKET_W-1:0]  route_bucket;
+  logic [BUCKET_W-1:0]  south_route_bucket;
 
   flt_crc32 u_crc (
     .seed_hash (seed_hash),
@@ -103,7 +117,8 @@ module flt_update_path
 
   always_ff @(posedge clk) begin
     if (hash_pending) begin
-      route_bucket <= hash[13:3];
+      route_bucket       <= hash[13:3];
+      south_route_bucket <= hash[13:3];
     end
   end
 
@@ -144,10 +159,10 @@ module flt_update_path
   end
 
   always_ff @(posedge south_clk) begin
-    south_up_op     <= held_op;
-    south_up_key    <= held_key;
-    south_up_index  <= held_index;
-    south_up_bucket <= route_bucket;
+    south_up_op     <= south_held_op;
+    south_up_key    <= south_held_key;
+    south_up_index  <= south_held_index;
+    south_up_bucket <= south_route_bucket;
   end
 
   // COMPLETION
