@@ -20,11 +20,18 @@ set pin_min_distance 0.144
 set lookup_pin_span 70.0           ;# west-edge stretch of each lookup port from the middle
 
 # POWER GRID
+# The straps are wide and M8 and M9 dense because the top's sign-off read 3.8% of drop at the
+# slices' pins with M7 at 0.544 um, M8 at 1.6 um every 10.8 um and three M9 straps of 1.6 um under
+# each pad (run top-route-4), against a top share of 2.5%. The kit's widest M8 and M9 is 2 um, and
+# long M8 straps need 1 um between them.
 set strap_pitch_m7 10.8
-set strap_pitch_m8 10.8
+set strap_width_m7 1.2
+set strap_pitch_m8 5.4
+set strap_width_m8 1.7
+set strap_width_m9 2.0
 set bump_pitch 50.0                ;# per rail; VDD and VSS columns are offset by half of it
 set bump_origin {25.0 25.0}        ;# first VDD bump
-set bump_straps_m9 {-5.0 0.0 5.0}  ;# M9 straps under each 16 um pad, offsets from its centre
+set bump_straps_m9 {-6.0 -3.0 0.0 3.0 6.0} ;# M9 straps under each 16 um pad, offsets from its centre
 
 # ROUTING
 set min_routing_layer M2

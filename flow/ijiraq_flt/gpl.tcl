@@ -19,7 +19,9 @@ set_dont_use [get_lib_cells -quiet [lsearch -all -inline -not $::env(FLOW_DONT_U
 set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}]
 
 # PORT BUFFERS
-# Every switching port gets a buffer of its own, placed with the cells.
+# Every switching port gets a buffer of its own, placed with the cells, and
+# the layout tool's hook keeps them through repair.
+source tools/hooks/port_buffers.tcl
 buffer_ports
 
 # GLOBAL PLACEMENT

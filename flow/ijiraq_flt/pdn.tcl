@@ -16,15 +16,15 @@ global_connect
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$strap_pitch_m7 / 2 - 0.544}] \
+add_pdn_stripe -grid top -layer M7 -width $strap_width_m7 -spacing [expr {$strap_pitch_m7 / 2 - $strap_width_m7}] \
   -pitch $strap_pitch_m7 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$strap_pitch_m8 / 2 - 1.6}] \
+add_pdn_stripe -grid top -layer M8 -width $strap_width_m8 -spacing [expr {$strap_pitch_m8 / 2 - $strap_width_m8}] \
   -pitch $strap_pitch_m8 -offset 2.0
 # The bump field counts from the die's corner, the strap offsets from the core's.
 lassign $bump_origin bump_x bump_y
 set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 foreach shift $bump_straps_m9 {
-  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] \
+  add_pdn_stripe -grid top -layer M9 -width $strap_width_m9 -spacing [expr {$bump_pitch / 2 - $strap_width_m9}] \
     -pitch $bump_pitch -offset [expr {$bump_x + $shift - $core_x}] -starts_with POWER
 }
 
