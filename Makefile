@@ -295,22 +295,31 @@ scan-shift-fails: $(OUT)/6_final.odb
 	@echo 'scan_shift failed the flop that does not shift, as it must'
 
 # FLAT TIMING
-# The top's and the slice's final netlists linked as one design, each slice copy with the slice's
-# own parasitics, in both modes: setup and hold at SS, hold at FF. One corner a session.
+# The top's and the slice's final netlists linked as one design, in both modes: setup and hold at
+# SS, hold at FF. One corner a session. The parasitics are one SPEF joined from the top's and the
+# slice's extraction, with every net that crosses a slice pin made one network.
 FLAT_OUT = $(FLOW_BUILD)/flat_timing
+FLAT_SPEF = $(FLAT_OUT)/ijiraq_flt_flat.spef
+FLAT_SLICES = u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 flat_libs_SS = $(CELL_LIBS) $(MACRO_LIBS)
 flat_libs_FF = $(subst _SS_,_FF_,$(CELL_LIBS)) $(MACRO_LIBS)
 flat_checks_SS = setup hold
 flat_checks_FF = hold
-flat_run = FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" FLOW_LIBS="$(flat_libs_$(2))" FLAT_MODE=$(1) \
-	FLAT_CORNER=$(2) FLAT_CHECKS="$(flat_checks_$(2))" FLAT_PARASITICS=spef FLAT_CLOCKS=propagated \
-	FLAT_TOP_NETLIST=$(FLOW_BUILD)/ijiraq_flt/6_final.v FLAT_TOP_SPEF=$(FLOW_BUILD)/ijiraq_flt/6_final.spef \
-	FLAT_SLICE_NETLIST=$(FLOW_BUILD)/flt_slice/6_final.v FLAT_SLICE_SPEF=$(FLOW_BUILD)/flt_slice/6_final.spef \
+flat_join = python3 scripts/flat_spef.py --top $(FLOW_BUILD)/ijiraq_flt/6_final.spef --block $(1) \
+	--instances $(FLAT_SLICES) --out $(2)
+flat_setup = FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" FLOW_LIBS="$(flat_libs_$(2))" FLAT_MODE=$(1) \
+	FLAT_CORNER=$(2) FLAT_PARASITICS=spef FLAT_CLOCKS=propagated \
+	FLAT_TOP_NETLIST=$(FLOW_BUILD)/ijiraq_flt/6_final.v FLAT_SLICE_NETLIST=$(FLOW_BUILD)/flt_slice/6_final.v
+flat_run = $(call flat_setup,$(1),$(2)) FLAT_CHECKS="$(flat_checks_$(2))" FLAT_SPEF=$(FLAT_SPEF) \
 	FLAT_REPORTS=$(FLAT_OUT) $(OPENROAD) scripts/flat_timing.tcl > $(FLAT_OUT)/flat_$(1)_$(2).log 2>&1
 
-.PHONY: flat-timing
-flat-timing: $(FLOW_BUILD)/ijiraq_flt/6_final.odb $(FLOW_BUILD)/flt_slice/6_final.odb
+$(FLAT_SPEF): $(FLOW_BUILD)/ijiraq_flt/6_final.spef $(FLOW_BUILD)/flt_slice/6_final.spef scripts/flat_spef.py
 	mkdir -p $(FLAT_OUT)
+	$(call flat_join,$(FLOW_BUILD)/flt_slice/6_final.spef,$@) > $(FLAT_OUT)/flat_spef.log 2>&1; \
+		status=$$?; cat $(FLAT_OUT)/flat_spef.log; exit $$status
+
+.PHONY: flat-timing flat-run flat-timing-fails
+flat-timing: $(FLOW_BUILD)/ijiraq_flt/6_final.odb $(FLOW_BUILD)/flt_slice/6_final.odb $(FLAT_SPEF)
 	status=0; \
 	for run in func:SS func:FF shift:SS shift:FF; do \
 		mode=$${run%:*}; corner=$${run#*:}; \
@@ -318,9 +327,30 @@ flat-timing: $(FLOW_BUILD)/ijiraq_flt/6_final.odb $(FLOW_BUILD)/flt_slice/6_fina
 		tail -n 4 $(FLAT_OUT)/flat_$${mode}_$$corner.log; \
 	done; exit $$status
 
-.PHONY: flat-run
 flat-run:
 	$(call flat_run,$(FLAT_RUN_MODE),$(FLAT_RUN_CORNER))
+
+# A slice SPEF without the net on scan_out[0], or with its capacitance in other units, must fail the
+# join, and a joined SPEF without one net that crosses into u_slice0 must fail the annotation check.
+FLAT_BAD = $(FLAT_OUT)/bad_case
+flat-timing-fails: $(FLOW_BUILD)/ijiraq_flt/6_final.odb $(FLOW_BUILD)/flt_slice/6_final.odb $(FLAT_SPEF)
+	mkdir -p $(FLAT_BAD)
+	python3 tests/cases/spef_net_removed.py --port 'scan_out[0]' $(FLOW_BUILD)/flt_slice/6_final.spef \
+		$(FLAT_BAD)/port_net_removed.spef
+	if $(call flat_join,$(FLAT_BAD)/port_net_removed.spef,$(FLAT_BAD)/joined.spef) > $(FLAT_BAD)/join.log 2>&1; then \
+		echo 'flat_spef joined a slice without the net on scan_out[0]'; exit 1; fi
+	grep -qF "FAIL: $(FLAT_BAD)/port_net_removed.spef: 1 ports have no net, among them ['scan_out[0]']" \
+		$(FLAT_BAD)/join.log
+	sed 's/^\*C_UNIT .*/*C_UNIT 1 FF/' $(FLOW_BUILD)/flt_slice/6_final.spef > $(FLAT_BAD)/femtofarad.spef
+	if $(call flat_join,$(FLAT_BAD)/femtofarad.spef,$(FLAT_BAD)/joined.spef) > $(FLAT_BAD)/units.log 2>&1; then \
+		echo 'flat_spef joined SPEFs in different units'; exit 1; fi
+	grep -q '^FAIL: \*C_UNIT is' $(FLAT_BAD)/units.log
+	python3 tests/cases/spef_net_removed.py --crossing u_slice0 $(FLAT_SPEF) $(FLAT_BAD)/crossing_net_removed.spef
+	if $(call flat_setup,func,SS) FLAT_CHECKS= FLAT_SPEF=$(FLAT_BAD)/crossing_net_removed.spef \
+		FLAT_REPORTS=$(FLAT_BAD) $(OPENROAD) scripts/flat_timing.tcl > $(FLAT_BAD)/flat_timing.log 2>&1; then \
+		echo 'flat_timing passed a net without parasitics'; exit 1; fi
+	grep -q '^FAIL: 1 drivers have loads but no parasitics' $(FLAT_BAD)/flat_timing.log
+	@echo 'flat_spef and flat_timing failed the missing net and the wrong units, as they must'
 
 # SIMULATION
 # Every run of the level's bench, on the RTL with the macros' models; a run passes on exit status
@@ -375,7 +405,7 @@ ci:
 SIGNOFF_OUT = $(FLOW_BUILD)/signoff
 SLICE_CHECKS = check-vt check-vt-fails check-utilization check-utilization-fails check-clock check-clock-fails \
 	scan-shift scan-shift-fails
-TOP_CHECKS = check-vt check-clock check-channels check-channels-fails scan-shift flat-timing
+TOP_CHECKS = check-vt check-clock check-channels check-channels-fails scan-shift flat-timing flat-timing-fails
 
 signoff:
 	status=0; \

@@ -38,7 +38,11 @@ foreach lib $::env(FLOW_LIBS) {
 }
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_SLICE_NETLIST)
-link_design -hier ijiraq_flt
+
+# The design is linked flat, so a net that crosses a slice pin is one net under its top name, the
+# name that the joined SPEF gives it. A hierarchical link splits such a net at the slice pin and
+# finds no parasitics for its driver.
+link_design ijiraq_flt
 
 set masters {}
 set slice_cells [dict create {*}[join [lmap slice $slices {list $slice 0}]]]
@@ -63,43 +67,87 @@ note "mode $mode, corner $corner, [dict size $masters] masters, [tcl::mathop::+ 
 note "the bank and bitmap macros have one Liberty view, the same at every corner"
 
 # PARASITICS
-# Each slice copy takes the slice's SPEF under its own instance name.
+# One SPEF holds the top and every slice copy, with each net that crosses a slice pin joined into
+# one network, because the timer keeps only one parasitic network per flat net.
 if {$parasitics eq "spef"} {
-  read_spef $::env(FLAT_TOP_SPEF)
-  foreach slice $slices {
-    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-  }
+  read_spef $::env(FLAT_SPEF)
   with_output_to_variable annotation {
     report_parasitic_annotation -report_unannotated
   }
-  set missing 0
+  set annotation_report $report_dir/flat_${mode}_${corner}_annotation.rpt
+  set file [open $annotation_report w]
+  puts -nonewline $file $annotation
+  close $file
+
+  # Annotation report
+  # A line that matches none of these forms fails the check.
+  set block [ord::get_db_block]
+  set section ""
+  set declared {}
+  set listed {unannotated 0 partial 0}
   set bare {}
+  set partial {}
+  set unparsed {}
   foreach line [split $annotation "\n"] {
-    if {[regexp {^Found (\d+) } $line -> count]} {
-      incr missing $count
-    } elseif {[regexp {^\s+(\S+)\s*$} $line -> name]} {
-      # A driver without a load has no wire to annotate.
-      set exact [string map {[ \\[ ] \\]} $name]
-      set driver [get_pins -quiet $exact]
-      if {![llength $driver]} {
-        set driver [get_ports -quiet $exact]
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+      set section unannotated
+      dict set declared $section $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+      set section partial
+      dict set declared $section $count
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      dict incr listed $section
+      if {$section eq "partial"} {
+        lappend partial $name
+        continue
       }
-      set net [get_nets -quiet -of_objects $driver]
-      set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-        [get_ports -quiet -of_objects $net -filter "direction == output"]]
-      if {![llength $driver] || [llength $loads]} {
+
+      # A driver without a load has no wire to annotate. The driver is looked up by its exact name
+      # in the database, because a pattern does not find a bus bit of a macro pin.
+      set driver [$block findITerm $name]
+      if {$driver eq "NULL"} {
+        set driver [$block findBTerm $name]
+      }
+      set loads 0
+      if {$driver ne "NULL" && [$driver getNet] ne "NULL"} {
+        foreach iterm [[$driver getNet] getITerms] {
+          if {$iterm ne $driver && [$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        foreach bterm [[$driver getNet] getBTerms] {
+          if {$bterm ne $driver && [$bterm getIoType] in {OUTPUT INOUT}} {
+            incr loads
+          }
+        }
+      }
+      if {$driver eq "NULL" || $loads} {
         lappend bare $name
       }
-      incr missing -1
+    } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+      # an unannotated load of the driver above
+    } elseif {[string trim $line] ne ""} {
+      lappend unparsed $line
     }
+  }
+  foreach section {unannotated partial} {
+    if {![dict exists $declared $section]} {
+      fail "the annotation report $annotation_report has no count of $section drivers"
+    } elseif {[dict get $declared $section] != [dict get $listed $section]} {
+      fail "the annotation report counts [dict get $declared $section] $section drivers but lists [dict get $listed $section]"
+    }
+  }
+  if {[llength $unparsed]} {
+    fail "[llength $unparsed] lines of the annotation report were not understood, the first: [lindex $unparsed 0]"
   }
   if {[llength $bare]} {
     fail "[llength $bare] drivers have loads but no parasitics, among them [join [lrange $bare 0 9] {, }]"
   }
-  if {$missing} {
-    fail "the annotation report lists $missing drivers that could not be read back"
+  if {[llength $partial]} {
+    fail "[llength $partial] drivers have loads without parasitics, among them [join [lrange $partial 0 9] {, }]"
   }
-  note "parasitics: $::env(FLAT_TOP_SPEF), and $::env(FLAT_SLICE_SPEF) for each of [llength $slices] slices"
+  set unloaded [expr {[dict get $listed unannotated] - [llength $bare]}]
+  note "parasitics: $::env(FLAT_SPEF), $unloaded drivers without a load left bare"
 } elseif {$parasitics eq "none"} {
   note "parasitics: none, so every wire counts zero"
 } else {
