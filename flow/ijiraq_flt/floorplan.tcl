@@ -211,7 +211,6 @@ swap_scan_flops
 #   of the slices east of it stand beside it too. The rest of the update logic
 #   stands in a band of the hub north of its middle, where its hops to the
 #   north and south strip registers are about equal, and its port is near.
-#   The south strip register's own copies of the request float in the hub.
 # - A cell on nets to both rows stands at the hub's east edge at mid-height,
 #   where the far slices of both rows are equally near.
 # - The reset registers of the slices, one for each slice, float free, so the
@@ -339,7 +338,7 @@ dict for {inst row} [row_cells {^rst_sync_n$}] {
 }
 foreach inst [$block getInsts] {
   if {[movable $inst] && ![dict exists $placed $inst]} {
-    if {[string match u_update_path.* [$inst getName]] && ![string match u_update_path.south_* [$inst getName]]} {
+    if {[string match u_update_path.* [$inst getName]]} {
       $update_hub addInst $inst
     } else {
       $hub addInst $inst
