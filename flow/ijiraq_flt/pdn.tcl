@@ -28,10 +28,11 @@ foreach shift $bump_straps_m9 {
     -pitch $bump_pitch -offset [expr {$bump_x + $shift - $core_x}] -starts_with POWER
 }
 
-# Vias between the upper layers get explicit cut pitches, because the default
-# via arrays break the spacing rules of V6 and V8.
+# The stacks from the rails to M7 and the vias between the upper layers get
+# explicit cut pitches, because the default arrays put V6 cuts 34 nm apart
+# (45 nm is the minimum) and break the spacing rules of V8.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
