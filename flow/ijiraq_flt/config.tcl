@@ -20,13 +20,14 @@ set pin_min_distance 0.144
 set lookup_pin_span 70.0           ;# west-edge stretch of each lookup port from the middle
 
 # POWER GRID
-# The straps are wide and M8 and M9 dense because the top's sign-off read 3.8% of drop at the
-# slices' pins with M7 at 0.544 um, M8 at 1.6 um every 10.8 um and three M9 straps of 1.6 um under
-# each pad (run top-route-4), against a top share of 2.5%. The kit's widest M8 and M9 is 2 um, and
-# long M8 straps need 1 um between them. M7 may be at most 0.64 um wide (rule M7.W.2), so its
-# 1.2 um a net every 10.8 um is drawn as two 0.6 um straps, one every 5.4 um.
-set strap_pitch_m7 5.4
-set strap_width_m7 0.6
+# M8 and M9 are dense because the top's sign-off read 3.8% of drop at the slices' pins with M8 at
+# 1.6 um every 10.8 um and three M9 straps of 1.6 um under each pad (run top-route-4), against a top
+# share of 2.5%. The kit's widest M8 and M9 is 2 um, and long M8 straps need 1 um between them. M7
+# stays at 0.544 um every 10.8 um a net: the same metal in 1.2 um straps broke the deck's widest M7
+# (0.64 um), and in 0.6 um straps every 5.4 um with their rail stacks it cost detailed routing
+# 150 ps of setup (run top-route-6).
+set strap_pitch_m7 10.8
+set strap_width_m7 0.544
 set strap_pitch_m8 5.4
 set strap_width_m8 1.7
 set strap_width_m9 2.0
