@@ -82,7 +82,7 @@ endef
 
 LAYOUT_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl $(CONFIG) $(SDC) $($(LEVEL)_LAYOUT_INPUTS)
 
-.PHONY: synth floorplan pdn gpl place cts grt route final gds equiv check-floorplan check-floorplan-fails sim early picture \
+.PHONY: synth floorplan pdn gpl place cts grt route eco final gds equiv check-floorplan check-floorplan-fails sim early picture \
 	ci-flow ci signoff model clean-level FORCE
 FORCE:
 
@@ -147,8 +147,20 @@ $(OUT)/5_grt.inputs: $(OUT)/5_cts.odb FORCE
 $(OUT)/5_route.inputs: $(OUT)/5_grt.odb FORCE
 	$(call stamp,$(OUT)/5_grt.odb $(LAYOUT_COMMON) flow/$(LEVEL)/route.tcl)
 
-$(OUT)/6_final.inputs: $(OUT)/5_route.odb FORCE
-	$(call stamp,$(OUT)/5_route.odb $(LAYOUT_COMMON) flow/$(LEVEL)/final.tcl)
+# A level may take a scripted ECO stage on its routed database ($(LEVEL)_ECO = 1): flow/LEVEL/eco.tcl
+# goes on from 5_route and saves 5_eco, which the final stage then reads.
+ROUTED = $(OUT)/$(if $($(LEVEL)_ECO),5_eco,5_route).odb
+eco: $(OUT)/5_eco.odb
+
+$(OUT)/5_eco.inputs: $(OUT)/5_route.odb FORCE
+	$(call stamp,$(OUT)/5_route.odb $(LAYOUT_COMMON) flow/$(LEVEL)/eco.tcl)
+
+$(OUT)/5_eco.odb: $(OUT)/5_eco.inputs
+	rm -f $@
+	$(call layout_command,flow/$(LEVEL)/eco.tcl,5_eco)
+
+$(OUT)/6_final.inputs: $(ROUTED) FORCE
+	$(call stamp,$(ROUTED) $(LAYOUT_COMMON) flow/$(LEVEL)/final.tcl)
 
 $(OUT)/5_cts.odb: $(OUT)/5_cts.inputs
 	rm -f $@

@@ -3,7 +3,7 @@ set clock_tree_built 1
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 
-load_stage 5_route
+load_stage 5_eco
 source flow/ijiraq_flt/strip_nets.tcl
 set_dont_use [get_lib_cells -quiet [lsearch -all -inline -not $::env(FLOW_DONT_USE) SDF*]]
 set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}]
