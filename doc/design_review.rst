@@ -3,7 +3,9 @@ Ijiraq-FLT design review
 
 The design was reviewed in its first written form, before design work, against the requirements alone
 and by working concrete cases through it. Rows R1 to R8 come from that review. Rows S1 to S4 come from a
-second reading after the first fixes. Every fix below is part of the Ijiraq-FLT specification.
+second reading after the first fixes. Rows L1 to L6 come from the top's layout runs before RTL freeze
+(runs top-route-2 to top-route-4 and the trial runs between them, in the runs records). Every fix below
+is part of the Ijiraq-FLT specification.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +115,45 @@ second reading after the first fixes. Every fix below is part of the Ijiraq-FLT 
      - Two plain flops after each reset synchronizer in each domain, so that assertion and release both
        reach the logic on a clock edge.
      - Crossing check of the netlist. Testbench: reset assertion in mid-traffic.
+   * - L1
+     - One clear register in the hub's middle served all eight slices, and its hop to the far slice of
+       each row missed setup by 84 ps at global route.
+     - medium
+     - Each slice takes ``clear`` from a register of its own, a copy that holds the clear register's value
+       in every cycle; each row's copies stand in its strip mouth.
+     - Testbench: clear in mid-traffic. Sign-off setup slack of the top.
+   * - L2
+     - The core reset of the registers that sample the slices' status outputs crossed the die from the
+       synchronizer and missed setup by up to 100 ps at the far strips after the clock tree.
+     - medium
+     - These registers take no reset. The slices hold the sampled outputs at their reset values for the
+       last six cycles of every core reset of the required eight.
+     - Testbench: core reset in mid-traffic. Four-state check: no control output unknown after reset.
+   * - L3
+     - The response FIFOs packed to over 90% in the strip mouths, and global routing overflowed on 425
+       gcell edges where the hub turns into each strip; the north row's pin edge cut the router's gcells.
+     - high
+     - The FIFOs stand in the hub's ends, each row's pin edge lies on a gcell boundary, and global
+       placement is routability-driven.
+     - Global route without overflow; router markers of the top.
+   * - L4
+     - Repair put a weak buffer about every 40 um on the strips' fast nets (over 7,000 in one strip), and
+       with the update bus moved to M4 to M6 as well, detailed routing left 112,361 markers along the
+       strips and gave up.
+     - high
+     - The update bus stays on M2 and M3, and layout builds the fast nets' repeaters as chains of strong
+       buffers about 120 um apart before repair.
+     - Router markers and sign-off setup slack of the top.
+   * - L5
+     - The held update request fed both strip registers, and nine of its nets ran down a channel between
+       the slices, where no buffer can stand: 482 ps of slew at the south register against 320 ps.
+     - medium
+     - The south strip register takes the request and bucket from copies of its own.
+     - Sign-off electrical check of the top. Testbench: updates to every slice.
+   * - L6
+     - The top's grid gave 3.8% of static drop at the slices' pins against a top share of 2.5%.
+     - high
+     - M8 straps twice as dense and five M9 straps under each bump pad. The rails' stacked vias to M7
+       take a cut pitch, so that their V6 cuts keep the deck's spacing. More M7 metal lowered the drop
+       to 2.38% but broke the deck's M7 width or, in narrower straps, the top's setup, and is not used.
+     - Sign-off IR and DRC checks of the top.

@@ -32,8 +32,27 @@ block's tree keeps those registers within 30 ps of their mean. The chip's clock 
 deliver the clock to the registers outside the block with the block's insertion delay added, so that both
 ends of a port path see the same edge.
 
-The mean insertion delay from each clock pin to its port registers, at SS and at FF, is to come from
-a routed top that closes, and is not given yet. Inside each slice the mean arrival at the registers is
+The mean insertion delay from each clock pin to its port registers is given below (sign-off of run
+top-route-7, whose route closes but whose setup and hold still miss by a few ps). The chip's tree
+must add these delays to the clock of the registers that meet the block's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 689 ps
+     - 522 ps
+     - 427 ps
+   * - ``pclk``
+     - 123 ps
+     - 89 ps
+     - 71 ps
+
+Inside each slice the mean arrival at the registers is
 205 ps at SS and 121 ps at FF from the slice's ``clk`` pin (sign-off of run slice-route-3), which the
 slice's timing views carry as its clock tree path.
 

@@ -262,7 +262,9 @@ A write of CTRL.CLEAR = 1 runs this sequence in the top:
 1. Stop accepting. Both lookup readies and ``up_req_ready`` go to 0.
 2. Drain. Wait until the top's stages E0 to E2 are empty, no update is outstanding and all slices report
    ``idle``, allowing for the cycle in flight on the slice buses.
-3. Pulse ``clear`` to all slices for one cycle and zero the request credits in the same cycle.
+3. Pulse ``clear`` to all slices for one cycle and zero the request credits in the same cycle. Each
+   slice takes ``clear`` from a register of its own, a copy of the sequence's clear register that holds
+   the same value in every cycle, so that layout places each row's copies in that row's strip mouth.
 4. Each slice sweeps, raises ``table_ready`` and returns ``IN_DEPTH`` credits.
 5. The readies return once all slices are ready.
 
@@ -279,6 +281,10 @@ The update input register accepts when ``up_req_valid`` and ``up_req_ready`` are
 instance gives slice and bucket. The top sends a one-cycle ``up_in_valid`` pulse to that slice on a
 broadcast bus (op, key, index, bucket), which may pass one extra register in each strip because the update
 port is not latency-bound. The slice holds the update in its update register until ``up_done``.
+
+The south strip's register takes op, key, index and bucket from copies of the held request and
+bucket of its own, loaded in the same cycles, so that no net joins the two strips. Such a net can only
+cross between the slices, where no buffer stands.
 
 Each slice's ``up_done`` and ``up_fail`` stay separate nets up to the completion logic, because the
 insert-fail status of the ECO revision latches them per slice. ``up_cpl_valid`` and ``up_cpl_fail`` come
@@ -402,8 +408,11 @@ in their own domain. It has two flops with an asynchronous clear, then two plain
 bypass. The plain flops bring assertion as well as release onto a clock edge, so that a flop with a
 synchronous reset never sees an asynchronous change on its data path. ASAP7 scan flops have no asynchronous
 reset, so the synchronizers' first two stages are the only flops that have one. All other flops use the
-synchronizer's output as a synchronous reset. In test mode the bypass drives the reset from the pin, so
-that scan controls it.
+synchronizer's output as a synchronous reset, except the registers that only sample the slices' status
+outputs (``up_done``, ``up_fail``, ``ev_move``, ``ev_replay``, ``idle`` and ``table_ready``), which take
+no reset: the slices hold those outputs at their reset values for the last six cycles of every core reset
+of the required eight, so these registers hold reset values by its end. In test mode the bypass drives
+the reset from the pin, so that scan controls it.
 
 The slices get the top's core reset through one more register per strip, as ``rst_sync_n``, and each
 slice registers it once at its pin, so they enter and leave reset two cycles after the top. ``rst_n`` must
@@ -465,24 +474,37 @@ taps. With a core margin of about 1.5 um on each side, the slice outline is 178 
 cell area decides whether the 46% side is larger. If it is, the side is the square root of (cell area +
 11,798 um2) / 0.46.
 
+The placed slice of run slice-route-3 has 2,604 um2 of standard cells and taps, 14,402 um2 with the
+macros. 46% of that needs a core of 31,309 um2, 176.9 um square. The core is 176.0 um square (30,990 um2),
+at 46.5% after placement and 47.2% after routing, and the slice outline is 179.3 um square. The top's
+outline follows from the slices, the hub and the strips (next section).
+
 Top outline
 ~~~~~~~~~~~
 
-The top outline is about 800 x 430 um (1.9:1).
+The planned top outline was about 800 x 430 um (1.9:1). The floorplan now in use is 820.4 x 452.0 um
+(1.8:1), from the 179.3 um slices, a 70 um hub and 40 um strips; the strips and the hub grew after the
+first global routes overflowed where the hub turns into each strip (runs top-route-1 and top-route-2,
+in the runs records).
 
-* A west hub about 60 um wide, full height, holds the lookup ports on the west edge, the input buffers,
-  CRC, dispatch, response FIFOs and merge, and the output registers. The update and APB pins lie on the
-  north edge above the hub, with their logic in the hub's north end.
+* A west hub 70 um wide, full height, holds the lookup ports on the west edge, the input buffers, CRC,
+  dispatch, response FIFOs and merge, and the output registers. The update and APB pins lie on the
+  north edge above the hub. The update logic stands in a band of the hub north of its middle, about
+  halfway between its two strip registers.
 * The slices stand in two rows of four east of the hub, ``u_slice0`` to ``u_slice3`` in the north row and
   ``u_slice4`` to ``u_slice7`` in the south row, each from west to east. The north row is placed R0 and
-  the south row MX, so the pin edge of each slice faces the die edge.
-* Plain routing channels of at most 12 um lie between the slices, three vertical ones in each row and one
-  horizontal one between the rows.
-* A strip of about 28 um runs between each slice row and the die edge and carries a copy of both
-  request buses, the update bus, and the responses, credits and completions of its row.
+  the south row MX, so the pin edge of each slice faces the die edge. Each row's pin edge lies on a
+  boundary of the global router's gcells, so that no gcell along the pins is cut by the slice.
+* Plain routing channels of at most 12 um lie between the slices: three vertical ones of 10 um in each
+  row and one horizontal one of 10.8 um between the rows.
+* A strip of 40 um (39.5 um in the south) runs between each slice row and the die edge and carries a copy
+  of both request buses, the update bus, and the responses, credits and completions of its row.
+* Each row's dispatch copy, credit logic and clear registers stand in the row's strip mouth, the first
+  40 um of strip beside the row and 10 um back towards the hub. Its response FIFOs and status registers
+  stand in the hub's end beside the row (60 um) and in the strip above the hub.
 
-Width: 60 + 4 x 178 + 3 x 12 = 808 um. Height: 2 x 28 + 2 x 178 + 12 = 424 um. With the die margins this is
-the outline above.
+Width: 1.6 + 70 + 4 x 179.3 + 3 x 10 + 1.6 = 820.4 um. Height: 1.6 + 39.4 + 179.3 + 10.8 + 179.3 + 40 +
+1.6 = 452.0 um.
 
 Layers
 ~~~~~~
@@ -497,16 +519,25 @@ Strips
 
 A strip carries about 434 nets at its hub end: two request buses of 139 bits, 8 request valids, 4
 responses of 34 bits and 12 credit lines. These lookup request, response and credit nets are routed on M4
-and M6 with LVT repeaters, because a 700 um hop closes in one cycle there and not on M2. A 28 um strip has
-583 tracks on M4 (48 nm pitch) and 437 on M6 (64 nm pitch), 1,020 in all, so these nets take about 43% of
-them before blockages and repeater pin access. The update bus, completions, events, control and scan
-(about 240 nets) use M2 and may take one register on the way, since the update port is not latency-bound.
+and M6 with LVT repeaters, because a 700 um hop closes in one cycle there and not on M2. A 40 um strip has
+833 tracks on M4 (48 nm pitch) and 625 on M6 (64 nm pitch), 1,458 in all, so these nets take about 30% of
+them before blockages and repeater pin access. Their repeaters form chains of strong buffers about 120 um
+apart along the strip, which layout builds before repair. The update bus, completions, events, control and
+scan (about 240 nets) use M2 and M3, and the update bus takes one register in each strip, since the update
+port is not latency-bound. With the update bus on M4 to M6 as well, detailed routing did not close (run
+top-route-3).
 
 Power
 -----
 
 * The slice grid runs on M1 to M6, with its power pins on the M6 straps.
-* The top grid has M7 straps, which meet the slices' M6 pins, and M8 and M9 for power only.
+* The top grid has M7 straps, which meet the slices' M6 pins, and M8 and M9 for power only. Each net has
+  a 0.544 um M7 strap every 10.8 um, a 1.7 um M8 strap every 5.4 um and five 2 um M9 straps under each
+  bump pad. The rails meet M7 through stacked vias with a cut pitch of 78 nm, which keeps the V6 cuts
+  45 nm apart. The first grid, with 1.6 um M8 straps every 10.8 um and three M9 straps of 1.6 um, gave
+  3.8% of drop at the slices' pins (run top-route-4). Twice the M7 metal gave 2.38% (run top-route-5),
+  but the deck allows M7 only up to 0.64 um, and as 0.6 um straps every 5.4 um it cost detailed routing
+  about 150 ps of setup (run top-route-6).
 * The block is fed from the chip's bumps, 50 um apart per rail, with VDD and VSS offset by 25 um, each a
   16 um pad on the M9 straps. Over 800 x 430 um that is about 16 x 8 bumps of each rail. The top's sign-off
   feeds them as its power sources.
@@ -605,6 +636,14 @@ The frozen RTL and scripts stay unchanged so that make rebuilds the base databas
 that database, with its RTL and test changes as a patch in ``eco/`` that make applies to a copy, and has a
 separate sign-off configuration with the same limits.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a718008. The last changes before it came from the top's layout runs
+(Ijiraq-FLT design review, rows L1, L2 and L5): a clear register for each slice, no reset on the registers
+that sample the slices' status outputs, and the south strip's own copies of the update request. Any
+later RTL change needs a reason from a report, a review or a failing test, and is listed with it.
+
 Verification plan
 -----------------
 
@@ -676,8 +715,7 @@ the cell estimates.
 Cell counts
 ~~~~~~~~~~~
 
-The first syntheses gave the counts below (synthesis reports of the runs slice-place-1 and
-top-place-1). ``RQ_DEPTH`` is 12, the largest accepted depth, because both levels come out under
+Synthesis gives the counts below (synthesis reports of the runs slice-route-3 and top-route-5). ``RQ_DEPTH`` is 12, the largest accepted depth, because both levels come out under
 their estimates.
 
 .. list-table::
@@ -690,23 +728,24 @@ their estimates.
      - Block
    * - cells after synthesis
      - 11,441
-     - 14,760
-     - 106,288
+     - 14,996
+     - 106,524
    * - registers
      - 4,007
-     - 6,717
+     - 6,864
      -
    * - estimate
      - 21,000
      - 17,000
      - 185,000
    * - shortfall
-     - 45%
-     - 13%
-     - 43%
+     - 46%
+     - 12%
+     - 42%
 
-Placement, the clock tree and hold repair add about 4,300 cells to each slice (15,757 placed cells
-in run slice-route-2, without taps and fill), which brings the block to about 141,000 placed cells.
+Placement, the clock tree and hold repair add about 3,800 cells to each slice (15,194 placed cells in
+run slice-route-3, without taps and fill). The top's strip repeaters, clock tree and repair bring it to
+41,645 cells (run top-route-5, without taps and fill), and the block to about 163,000 placed cells.
 
 The slice is short of its estimate because its datapath is narrower in cells than the estimate
 assumed. The eight 112-bit comparators and the move multiplexer map to wide AND-OR cells of the

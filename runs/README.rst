@@ -96,8 +96,84 @@ whose files the run read.
      - -193.3 (flow)
      - 152%, 425 edges
      - 874 router markers
-
      - die 820.4 x 451.7 um
+
+   * - top-route-3
+     - ed119aa
+     - ijiraq_flt
+     - GDS, no whole sign-off (route gave up)
+     - -50.0 (flow, routed)
+     - -2,474 (flow)
+     - +0.6 (flow)
+     - 0 (-26.7 ps at global route)
+     - 150,357 router markers
+     - die 820.4 x 452.0 um
+
+   * - slice-route-4
+     - 75c3b64
+     - flt_slice
+     - whole sign-off, SIGNOFF PASS (layout of slice-route-3)
+     - +15.8
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 15,194 cells, 47.2%
+
+   * - top-route-4
+     - 75c3b64
+     - ijiraq_flt
+     - GDS, whole sign-off stopped in DRC
+     - -34.2
+     - -924
+     - met (FF)
+     - 0
+     - 0 router markers; DRC about 1,000,000 (stopped)
+     - die 820.4 x 452.0 um
+
+   * - top-route-5
+     - 8a0d7e9
+     - ijiraq_flt
+     - GDS, whole sign-off stopped in DRC
+     - -52.0
+     - -3,881
+     - -9.5 (FF)
+     - 0
+     - 0 router markers; DRC 84,000 V6.S.1-2-3 and 261 M7.W.2 in 129 of 764 windows (stopped)
+     - die 820.4 x 452.0 um
+
+   * - top-route-6
+     - ca949d0
+     - ijiraq_flt
+     - GDS, no sign-off
+     - -170.1 (flow, routed)
+     - -68,276 (flow)
+     - +2.9 (flow)
+     - 0 (-40.5 ps at global route)
+     - 0 router markers
+     - die 820.4 x 452.0 um
+
+   * - top-route-7
+     - feaa40b
+     - ijiraq_flt
+     - GDS, whole sign-off (FAIL)
+     - -7.3
+     - -7.3
+     - -13.7 (FF)
+     - 0
+     - 0 router markers; DRC passes (764 of 3,818 windows)
+     - die 820.4 x 452.0 um
+
+   * - top-route-8
+     - 1aec18b
+     - ijiraq_flt
+     - GDS, sign-off slack and electrical only
+     - -7.6
+     - -7.6
+     - -4.3 (FF)
+     - 0
+     - 0 router markers; DRC not run
+     - die 820.4 x 452.0 um
 
 Records
 -------
@@ -107,11 +183,8 @@ Records
   to slice-route-3).
 * ``top_route_1.rst``: the top's first clock tree, routing and GDS, the floorplan changes for
   congestion and the clock tree study (top-route-1 and top-route-2).
-
-The top run has no record of its own yet. Its report excerpt (``reports/4_place_slack.rpt``)::
-
-   worst slack max 11.8
-   tns max 0.0
+* ``top_route_3.rst``: the cell density and gcell findings, the RTL and flow changes that closed the
+  top's detailed route, the top's sign-off runs and flat timing (top-route-3 to top-route-5).
 
 Sign-off excerpts
 -----------------
