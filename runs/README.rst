@@ -175,6 +175,17 @@ whose files the run read.
      - 0 router markers; DRC not run
      - die 820.4 x 452.0 um
 
+   * - slice-route-5
+     - e4634cb
+     - flt_slice
+     - whole sign-off, SIGNOFF PASS (layout of slice-route-3, frozen RTL)
+     - +15.8
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 15,194 cells, 47.2%
+
 Records
 -------
 

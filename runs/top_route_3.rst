@@ -287,7 +287,8 @@ marker. Its whole sign-off:
      - pass on the 764 of 3,818 windows that the command draws; 813,120 markers of 17 rules that stock blocks break too (the AUX.2 via rules among them) are not judged
    * - levels
      - fail: the slice's PASS (slice-route-4) predates the RTL freeze commit, which changed a top
-       module that the slice's sign-off also hashes; the slice's layout is unchanged
+       module that the slice's sign-off also hashes; the slice's layout is unchanged, its sign-off at
+       commit e4634cb (slice-route-5) passes, and the levels check alone then passes
    * - all others
      - pass (routing, LVS, equivalence, gate-level simulation, crossings, clocks, power and the rest)
 
