@@ -204,3 +204,7 @@ Sign-off excerpts
 on a clean clone of commit 9e05d90 (exit 0): sources and bench at both levels, the top's mutants
 (open, 23 of 30 and 13 of 20 caught), and the early sign-off of both levels. ``excerpts/
 slice_floorplan_check.txt`` holds the floorplan and scan check of the slice's placed DEF from the same run.
+
+``excerpts/slice_route_5_signoff.txt`` and ``excerpts/top_route_7_signoff.txt`` hold the verdict lines of
+the latest whole sign-off at each level; ``excerpts/top_route_7_flat_timing.txt`` holds the top's flat
+timing summary and worst paths.
