@@ -41,9 +41,12 @@ if {$clock_tree_built} {
 }
 
 # PARASITICS
+# The extraction goes to the timer only with -for_timing. Without it the views were written with
+# the pins' load alone, and the slice's clock insertion read 175 ps at SS where its routed wires
+# give 265 ps (run top-route-8).
 source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
 if {[design_is_routed]} {
-  extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
