@@ -291,20 +291,32 @@ check-clock-fails: $(OUT)/4_place.def
 # the top.
 SCAN_NETLISTS = $(OUT)/6_final.v $($(LEVEL)_BLOCK_NETLISTS)
 
+# The tester holds the resets inactive through the shift, since the reset synchronizers' flops
+# have an asynchronous clear and are on the chains.
+SCAN_HOLDS = $(foreach port,$($(LEVEL)_RESETS),--hold $(port)=1)
+
 .PHONY: scan-shift scan-shift-fails
 scan-shift: $(OUT)/6_final.odb
-	python3 scripts/scan_shift.py --work $(OUT)/scan_shift --jobs $(THREADS) $(SCAN_NETLISTS) \
+	python3 scripts/scan_shift.py --work $(OUT)/scan_shift --jobs $(THREADS) $(SCAN_HOLDS) $(SCAN_NETLISTS) \
 		> $(OUT)/reports/scan_shift.rpt 2>&1; status=$$?; tail -n 12 $(OUT)/reports/scan_shift.rpt; exit $$status
 
 # A netlist whose first scan flop has its scan enable tied low must fail.
 scan-shift-fails: $(OUT)/6_final.odb
 	mkdir -p $(CHECK_BAD)
 	python3 tests/cases/scan_enable_low.py $(OUT)/6_final.v $(CHECK_BAD)/scan_enable_low.v
-	if python3 scripts/scan_shift.py --work $(CHECK_BAD)/scan_shift --jobs $(THREADS) \
+	if python3 scripts/scan_shift.py --work $(CHECK_BAD)/scan_shift --jobs $(THREADS) $(SCAN_HOLDS) \
 		$(CHECK_BAD)/scan_enable_low.v $($(LEVEL)_BLOCK_NETLISTS) > $(CHECK_BAD)/scan_shift.log 2>&1; then \
 		echo 'scan_shift passed a flop that does not shift'; exit 1; fi
 	grep -q '^FAIL' $(CHECK_BAD)/scan_shift.log
 	@echo 'scan_shift failed the flop that does not shift, as it must'
+ifneq ($($(LEVEL)_RESETS_ASYNC),)
+	python3 tests/cases/scan_mux_enable_low.py $(OUT)/6_final.v $(CHECK_BAD)/scan_mux_enable_low.v
+	if python3 scripts/scan_shift.py --work $(CHECK_BAD)/scan_mux_shift --jobs $(THREADS) $(SCAN_HOLDS) \
+		$(CHECK_BAD)/scan_mux_enable_low.v $($(LEVEL)_BLOCK_NETLISTS) > $(CHECK_BAD)/scan_mux_shift.log 2>&1; then \
+		echo 'scan_shift passed a scan multiplexer without its enable'; exit 1; fi
+	grep -q '^FAIL chain .*: broken after' $(CHECK_BAD)/scan_mux_shift.log
+	@echo 'scan_shift failed the scan multiplexer without its enable, as it must'
+endif
 
 # FLAT TIMING
 # The top's and the slice's final netlists linked as one design, in both modes: setup and hold at

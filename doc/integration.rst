@@ -145,6 +145,10 @@ the tester need not align ``clk`` and ``pclk``. Chain 79 holds the APB side's fl
 All other chains shift on ``clk``. The length of each chain is taken from the scan insertion of the routed
 run.
 
+The first two stages of each reset synchronizer keep their asynchronous clear, since the kit has no scan
+flop with one. They are on the chains through a multiplexer on their data input, so ``rst_n`` and
+``presetn`` must be held at 1 through every shift.
+
 Pins
 ----
 

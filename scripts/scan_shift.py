@@ -538,9 +538,50 @@ class BlockScan:
                     ends += self.loads(graph.net(pins[output]), inverters + (kind == "inverter"), seen)
             elif kind == "scan_flop" and pin == "SI":
                 ends.append(("flop", instance, inverters))
+            elif kind == "logic" and pin == "B1" and cell.startswith("AO22"):
+                flop = self.muxed_flop(instance)
+                if flop:
+                    ends.append(("flop", flop, inverters))
             elif kind == "module" and pin.startswith("scan_in["):
                 ends.append(("child", (instance, pin), inverters))
         return ends
+
+    def muxed_flop(self, mux):
+        """The flop behind a scan multiplexer: an AO22 whose B2 is scan_en and A2 its inverse, and
+        whose output feeds D of one flop and nothing else."""
+        graph = self.graph
+        cell, kind, pins = graph.instances[mux]
+        if self.source_port(graph.pin_net(mux, "B2")) != ("scan_en", False):
+            return None
+        if self.source_port(graph.pin_net(mux, "A2")) != ("scan_en", True):
+            return None
+        loads = [(instance, pin) for instance, pin, direction in graph.pins.get(graph.pin_net(mux, "Y"), [])
+                 if direction == "input"]
+        if len(loads) != 1 or graph.ports_on.get(graph.pin_net(mux, "Y")):
+            return None
+        instance, pin = loads[0]
+        if pin != "D" or graph.instances[instance][1] != "storage":
+            return None
+        return instance
+
+    def source_port(self, net):
+        """The input port behind a net through buffers and inverters, and whether it is inverted."""
+        inverted = False
+        for _ in range(1000):
+            if net is None:
+                return None
+            what, where = self.driver(net)
+            if what == "port":
+                return where, inverted
+            if what is None:
+                return None
+            instance, pin = where
+            cell, kind, pins = self.graph.instances[instance]
+            if kind not in ("buffer", "inverter"):
+                return None
+            inverted ^= kind == "inverter"
+            net = self.graph.net(pins[next(other for other in pins if other != pin)])
+        return None
 
     def driver(self, net):
         graph = self.graph
@@ -683,7 +724,7 @@ def check_chains(scan, max_length):
 
 
 # SIMULATION
-def write_simulation(work, scan, modules, library, netlists, cycles, seed):
+def write_simulation(work, scan, modules, library, netlists, cycles, seed, holds):
     module = scan.module
     chains = len(scan.chains)
 
@@ -699,6 +740,8 @@ def write_simulation(work, scan, modules, library, netlists, cycles, seed):
             connections.append(f".{port}()")
         elif port in ("scan_en", "test_mode"):
             connections.append(f".{port}({width}'b" + "1" * width + ")")
+        elif port in holds:
+            connections.append(f".{port}({width}'b" + str(holds[port]) * width + ")")
         elif port in clock_ports:
             connections.append(f".{port}(shift_clock)")
         else:
@@ -806,6 +849,8 @@ def main():
     parser.add_argument("--max-length", type=int, default=700)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE",
+                        help="input held at 0 or 1 through the shift, as a tester holds the resets")
     parser.add_argument("--compile-timeout", type=int, default=3600)
     parser.add_argument("--run-timeout", type=int, default=900)
     arguments = parser.parse_args()
@@ -852,6 +897,15 @@ def check(arguments):
             fail(f"cannot tell the top among {', '.join(roots) or 'no modules'}; give --top")
         top = roots[0]
 
+    holds = {}
+    for entry in arguments.hold:
+        match = re.fullmatch(r"(\w+)=([01])", entry)
+        if not match:
+            fail(f"--hold {entry} is not PORT=0 or PORT=1")
+        if match.group(1) not in modules[top].ports or modules[top].ports[match.group(1)] != "input":
+            fail(f"--hold {entry}: {top} has no input {match.group(1)}")
+        holds[match.group(1)] = int(match.group(2))
+
     library = CellLibrary()
     cache = {}
     scan = BlockScan(modules[top], modules, library, cache)
@@ -875,7 +929,8 @@ def check(arguments):
         work = arguments.work.resolve()
         work.mkdir(parents=True, exist_ok=True)
         cycles = max(chain.length for chain in scan.chains.values()) + arguments.margin
-        pattern, sources = write_simulation(work, scan, modules, library, arguments.netlists, cycles, arguments.seed)
+        pattern, sources = write_simulation(work, scan, modules, library, arguments.netlists, cycles, arguments.seed,
+                                            holds)
         record = simulate(work, sources, arguments.jobs, arguments.seed,
                           arguments.compile_timeout, arguments.run_timeout)
         digits = (len(scan.chains) + 3) // 4

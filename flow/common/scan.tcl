@@ -62,6 +62,35 @@ proc swap_scan_flops {} {
     incr swapped
   }
 
+  # MUX-D SCAN
+  # The kit has no scan flop with an asynchronous clear, so such a flop keeps its cell and gets a
+  # scan multiplexer on D (AO22 with an inverter on scan_en). Its scan input is the AO22's B1.
+  set muxed 0
+  if {[info exists ::scan_async_pattern]} {
+    set mux_master [[ord::get_db] findMaster $::scan_mux_cell]
+    set inverter_master [[ord::get_db] findMaster $::scan_inverter_cell]
+    foreach inst [$block getInsts] {
+      if {![regexp $::scan_async_pattern [[$inst getMaster] getName]]} {
+        continue
+      }
+      set name [$inst getName]
+      set data [net_of $inst D]
+      set enable_low [odb::dbNet_create $block "${name}__scan_en_n"]
+      set muxed_data [odb::dbNet_create $block "${name}__scan_d"]
+      set inverter [odb::dbInst_create $block $inverter_master "${name}__scan_inv"]
+      [$inverter findITerm A] connect $scan_enable
+      [$inverter findITerm Y] connect $enable_low
+      set mux [odb::dbInst_create $block $mux_master "${name}__scan_mux"]
+      [$mux findITerm A1] connect $data
+      [$mux findITerm A2] connect $enable_low
+      [$mux findITerm B2] connect $scan_enable
+      [$mux findITerm Y] connect $muxed_data
+      [$inst findITerm D] disconnect
+      [$inst findITerm D] connect $muxed_data
+      incr muxed
+    }
+  }
+
   set gates 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -74,7 +103,27 @@ proc swap_scan_flops {} {
       incr gates
     }
   }
-  puts "scan: $swapped flops swapped, $gates clock gates joined to scan_en"
+  puts "scan: $swapped flops swapped, $muxed given a scan multiplexer, $gates clock gates joined to scan_en"
+}
+
+# SCAN INPUTS
+proc is_scan_flop {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    return 1
+  }
+  return [expr {[info exists ::scan_async_pattern] && [regexp $::scan_async_pattern $master]}]
+}
+
+proc scan_input_of {inst} {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return [$inst findITerm SI]
+  }
+  set mux [[ord::get_db_block] findInst "[$inst getName]__scan_mux"]
+  if {$mux eq "NULL"} {
+    error "[$inst getName] has no scan multiplexer"
+  }
+  return [$mux findITerm B1]
 }
 
 # CHAIN STITCHING
@@ -85,7 +134,7 @@ proc stitch_scan_chains {} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![is_scan_flop $inst]} {
       continue
     }
     set box [$inst getBBox]
@@ -113,7 +162,7 @@ proc stitch_scan_chains {} {
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach entry $order {
       set inst [lindex $entry 0]
-      set scan_input [$inst findITerm SI]
+      set scan_input [scan_input_of $inst]
       if {[$scan_input getNet] ne "NULL"} {
         $scan_input disconnect
       }

@@ -3,6 +3,8 @@ ijiraq_flt_DESIGN = design.json
 ijiraq_flt_SDC = constraints/ijiraq_flt_func.sdc constraints/ijiraq_flt_scan.sdc
 ijiraq_flt_WORK = flow_top
 ijiraq_flt_RESETS = rst_n presetn
+# The reset synchronizers keep an asynchronous clear and are scanned through a multiplexer.
+ijiraq_flt_RESETS_ASYNC = 1
 ijiraq_flt_THREADS = 8
 ijiraq_flt_ECO = 1
 ijiraq_flt_LAYOUT_INPUTS = flow/ijiraq_flt/scan_chains.tcl flow/ijiraq_flt/strip_nets.tcl flow/ijiraq_flt/timing_report.tcl \

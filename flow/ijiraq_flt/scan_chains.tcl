@@ -39,7 +39,7 @@ proc link_chain {block chain order} {
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach entry $order {
     set inst [lindex $entry 0]
-    set scan_input [$inst findITerm SI]
+    set scan_input [scan_input_of $inst]
     if {[$scan_input getNet] ne "NULL"} {
       $scan_input disconnect
     }
@@ -61,7 +61,7 @@ proc stitch_top_chains {} {
   set core_flops {}
   set apb_flops {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![is_scan_flop $inst]} {
       continue
     }
     set box [$inst getBBox]
