@@ -60,9 +60,3 @@ set sync_first_stages {*_sync.meta* *_sync.sync_stage?0?*}
 # PLACEMENT
 set place_density 0.60
 set place_seed 3                  ;# best of draws 1 to 8; one of the eight missed by about 300 ps
-
-# ECO
-set eco_rounds 4
-set eco_setup_margin 10.0
-set eco_hold_margin 20.0
-set eco_slew_margin 10
