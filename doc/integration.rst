@@ -33,8 +33,8 @@ deliver the clock to the registers outside the block with the block's insertion 
 ends of a port path see the same edge.
 
 The mean insertion delay from each clock pin to its port registers is given below (sign-off of run
-top-route-7, whose route closes but whose setup and hold still miss by a few ps). The chip's tree
-must add these delays to the clock of the registers that meet the block's ports.
+top-route-10, whose setup still misses by up to 32 ps on the lookup inputs). The chip's tree must add
+these delays to the clock of the registers that meet the block's ports.
 
 .. list-table::
    :header-rows: 1
@@ -44,13 +44,13 @@ must add these delays to the clock of the registers that meet the block's ports.
      - TT
      - FF
    * - ``clk``
-     - 689 ps
-     - 522 ps
-     - 427 ps
+     - 722 ps
+     - 553 ps
+     - 457 ps
    * - ``pclk``
-     - 123 ps
-     - 89 ps
-     - 71 ps
+     - 121 ps
+     - 88 ps
+     - 69 ps
 
 Inside each slice the mean arrival at the registers is
 205 ps at SS and 121 ps at FF from the slice's ``clk`` pin (sign-off of run slice-route-3), which the

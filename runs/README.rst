@@ -5,7 +5,8 @@ One row for each run that reached a saved stage. Slack is setup slack at SS with
 and nets, 10% on macros and 30 ps of uncertainty. For placed runs it comes from the stage's own
 timing report with ideal clocks and placement parasitics, and hold is not timed. For routed runs it
 comes from the sign-off command's report (extracted parasitics, propagated clocks), with hold at FF. The RTL and flow commit is the one
-whose files the run read.
+whose files the run read. The top runs up to top-route-8 timed the slices by views written without
+their parasitics (``top_route_9.rst``), so their top slack figures are not comparable with later ones.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +168,7 @@ whose files the run read.
    * - top-route-8
      - 1aec18b
      - ijiraq_flt
-     - GDS, sign-off slack and electrical only
+     - GDS, whole sign-off stopped in its DRC step
      - -7.6
      - -7.6
      - -4.3 (FF)
@@ -186,6 +187,39 @@ whose files the run read.
      - 0
      - 15,194 cells, 47.2%
 
+   * - top-route-9
+     - 9bcee32 less a3598ce
+     - ijiraq_flt
+     - GDS, sign-off slack and ir only
+     - -76.0
+     - -3,578
+     - -27.7 (FF)
+     - 0
+     - 0 router markers; DRC not run
+     - die 820.4 x 452.0 um
+
+   * - top-route-10
+     - 9bcee32
+     - ijiraq_flt
+     - GDS, whole sign-off, SIGNOFF OPEN (slack)
+     - -32.3
+     - -3,341
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 44,179 cells
+
+   * - top-route-11
+     - 9bcee32 and trial changes
+     - ijiraq_flt
+     - GDS, sign-off slack only
+     - -29.9
+     - -1,038
+     - -19.0 (FF)
+     - 0
+     - 0 router markers; DRC not run
+     - die 820.4 x 452.0 um
+
 Records
 -------
 
@@ -196,6 +230,9 @@ Records
   congestion and the clock tree study (top-route-1 and top-route-2).
 * ``top_route_3.rst``: the cell density and gcell findings, the RTL and flow changes that closed the
   top's detailed route, the top's sign-off runs and flat timing (top-route-3 to top-route-5).
+* ``top_route_9.rst``: the slice views that had no parasitics, the grid over the slices, the ECO
+  stage's hold trim, the scan of the reset synchronizers, and what the top misses on corrected views
+  (top-route-8 to top-route-11).
 
 Sign-off excerpts
 -----------------
@@ -205,6 +242,8 @@ on a clean clone of commit 9e05d90 (exit 0): sources and bench at both levels, t
 (open, 23 of 30 and 13 of 20 caught), and the early sign-off of both levels. ``excerpts/
 slice_floorplan_check.txt`` holds the floorplan and scan check of the slice's placed DEF from the same run.
 
-``excerpts/slice_route_5_signoff.txt`` and ``excerpts/top_route_7_signoff.txt`` hold the verdict lines of
-the latest whole sign-off at each level; ``excerpts/top_route_7_flat_timing.txt`` holds the top's flat
-timing summary and worst paths.
+``excerpts/slice_route_5_signoff.txt`` and ``excerpts/top_route_10_signoff.txt`` hold the verdict lines of
+the latest whole sign-off at each level; ``excerpts/top_route_10_flat_timing.txt`` holds the top's flat
+timing summary and worst paths. ``excerpts/top_route_7_signoff.txt`` and
+``excerpts/top_route_7_flat_timing.txt`` are those of run top-route-7, on the slice views without
+parasitics.
