@@ -6,8 +6,8 @@ the levels check, and flat timing of the same run read about 80 ps worse than th
 paths out of the far slices. The runs below found the cause of that gap in the slice's timing views,
 and rebuilt the top on corrected views with a denser grid over the slices, a trim of hold buffers in
 the ECO stage and the reset synchronizers on the scan chains. top-route-9 was made on a copy of the
-repository with the flow of commit e93c66c less the scan change (a3598ce); top-route-10 is commit
-e93c66c.
+repository with the flow of commit 9bcee32 less the scan change (a3598ce); top-route-10 is commit
+9bcee32.
 
 Slice views without parasitics
 ------------------------------
@@ -44,7 +44,7 @@ Grid over the slices
 
 The top's IR drop was worst at the slices' centres. No signal wire of the top crosses a slice on M7,
 so each slice got a macro grid with three M7 straps of each net every 10.8 um where the top grid had
-one (commit 623c618), which triples the vias onto the slice's M6 supply pins.
+one (commit 1905a43), which triples the vias onto the slice's M6 supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ Hold buffers on late paths
 In top-route-8 the one setup miss, slice 7's response into its FIFO's counter, carried six hold
 buffers (130 ps at SS) while its hold slack at FF was 90 ps. They came from the hold repair behind
 the tree, on estimated clock arrivals. The ECO stage now takes such buffers out of paths under 25 ps
-of setup slack when every buffer taken keeps the hold margin (commit e93c66c): 288 buffers in
+of setup slack when every buffer taken keeps the hold margin (commit 9bcee32): 288 buffers in
 top-route-9. The ECO stage's own repair rounds were then undone for too little gain: the flow read
 -51.7 ps before and after.
 
