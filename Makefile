@@ -80,7 +80,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl $(CONFIG) $(SDC) $($(LEVEL)_LAYOUT_INPUTS)
+LAYOUT_HOOKS = $(sort $(wildcard tools/hooks/*.tcl))
+LAYOUT_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl $(CONFIG) $(SDC) $(LAYOUT_HOOKS) \
+	$($(LEVEL)_LAYOUT_INPUTS)
 
 .PHONY: synth floorplan pdn gpl place cts grt route eco final gds equiv check-floorplan check-floorplan-fails sim early picture \
 	ci-flow ci signoff model clean-level FORCE

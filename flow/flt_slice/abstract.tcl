@@ -41,12 +41,13 @@ if {$clock_tree_built} {
 }
 
 # PARASITICS
-# The extraction goes to the timer only with -for_timing. Without it the views were written with
-# the pins' load alone, and the slice's clock insertion read 175 ps at SS where its routed wires
+# The extraction must reach the timer (the layout tool's hook). Without that the views were written
+# with the pins' load alone, and the slice's clock insertion read 175 ps at SS where its routed wires
 # give 265 ps (run top-route-8).
 source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
-if {[design_is_routed]} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+source tools/hooks/extraction.tcl
+if {[layout_is_routed]} {
+  extract_for_timer $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
@@ -57,4 +58,4 @@ if {$::env(ABSTRACT_LEF)} {
 }
 write_timing_model -library_name flt_slice_$corner -cell_name flt_slice $views/flt_slice_$corner.lib
 puts "abstract: corner $corner, [expr {$clock_tree_built ? {propagated} : {ideal}}] clock,\
-  [expr {[design_is_routed] ? {extracted} : {estimated}}] parasitics"
+  [expr {[layout_is_routed] ? {extracted} : {estimated}}] parasitics"

@@ -31,7 +31,8 @@ puts "cts: [llength $macro_clock_pins] macro clock pins held off the tree"
 # join the leaves after the build.
 set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers -max_skew 25 \
+source tools/hooks/tree_skew.tcl
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers {*}$tree_skew_options \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # MACROS ON THE TREE

@@ -14,12 +14,13 @@ detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $min_r
 # REPAIR ON EXTRACTED WIRES
 # Each round repairs, routes the changes and extracts again, and a round that loses is undone.
 set rules $platform_dir/rcx_patterns.rules
-repair_routed_timing -rounds 3 -hold_margin 3 -extract_args [list -ext_model_file $rules]
-set violations [finish_route]
+source tools/hooks/routed_repair.tcl
+source tools/hooks/extraction.tcl
+set violations [repair_on_routes $rules 3 "" 3]
 puts "route: $violations markers after the last repair"
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timer $rules
 report_worst_slack -max -digits 1 > $reports/5_route_slack.rpt
 report_worst_slack -min -digits 1 >> $reports/5_route_slack.rpt
 report_tns -digits 1 >> $reports/5_route_slack.rpt

@@ -15,7 +15,8 @@ set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R}]
 # whose resistance is about 60% of M5's over the 800 um of the die, and are estimated there.
 set_wire_rc -clock -layers {M6 M7}
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers -max_skew 25
+source tools/hooks/tree_skew.tcl
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers {*}$tree_skew_options
 
 # REPAIR BEHIND THE TREE
 # The SDC is read again so that the port delays count from the tree's mean arrival.

@@ -15,7 +15,9 @@ set rules $platform_dir/rcx_patterns.rules
 # 43 pins of the scan enable over the slew limit by up to 20 ps, hold misses of up to 14 ps at
 # lookup inputs and one setup miss of 7 ps. The repair goes on from the routed database with margins
 # on all three, since its own extraction reads them a little better than the sign-off's.
-extract_parasitics -for_timing -ext_model_file $rules
+source tools/hooks/extraction.tcl
+source tools/hooks/routed_repair.tcl
+extract_for_timer $rules
 global_route -start_incremental
 
 # HOLD BUFFERS ON LATE PATHS
@@ -89,15 +91,13 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 # TIMING
 # The margins cover the difference between this extraction and the sign-off's: setup read up to 19 ps
 # better here and hold up to 5 ps better on the ends that decided (run top-route-8).
-repair_routed_timing -rounds 4 -setup_margin 10.0 -hold_margin 8.0 \
-  -design_args [list -slew_margin $slew_margin] -extract_args [list -ext_model_file $rules]
-set violations [finish_route]
+set violations [repair_on_routes $rules 4 10.0 8.0 $slew_margin]
 if {$violations} {
   error "eco: $violations router markers left"
 }
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timer $rules
 report_worst_slack -max -digits 1 > $reports/5_eco_slack.rpt
 report_worst_slack -min -digits 1 >> $reports/5_eco_slack.rpt
 report_tns -digits 1 >> $reports/5_eco_slack.rpt

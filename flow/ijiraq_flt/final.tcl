@@ -24,11 +24,12 @@ check_placement -verbose
 check_supplies
 
 # ROUTE CHECKS
-set faults [check_wiring]
+source tools/hooks/route_checks.tcl
+set faults [wiring_faults]
 if {$faults} {
   error "$faults wiring faults after fill"
 }
-detailed_route -check_only -output_drc $reports/6_final_drc.rpt
+report_route_markers $reports/6_final_drc.rpt
 
 # HAND-OFF FILES
 # The database and DEF are written before extraction, which leaves out the router's patches.

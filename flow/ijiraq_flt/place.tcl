@@ -19,10 +19,11 @@ source flow/ijiraq_flt/strip_repeaters.tcl
 
 # REPAIR
 # The top is far from full, so repair may spend area freely for speed, and it
-# goes on to close every end within reach where the worst still misses.
+# goes on to close every end within reach where the worst still misses (the
+# layout tool's hook).
 estimate_parasitics -placement
 repair_design
-set_opt_config -area_per_period 30 -close_reachable 1
+source tools/hooks/place_repair.tcl
 repair_timing -setup
 
 # DETAILED PLACEMENT

@@ -8,7 +8,7 @@ ijiraq_flt_RESETS_ASYNC = 1
 ijiraq_flt_THREADS = 8
 ijiraq_flt_ECO = 1
 ijiraq_flt_LAYOUT_INPUTS = flow/ijiraq_flt/scan_chains.tcl flow/ijiraq_flt/strip_nets.tcl flow/ijiraq_flt/timing_report.tcl \
-	flow/ijiraq_flt/strip_repeaters.tcl tools/hooks/grt_repair.tcl tools/hooks/route_effort.tcl tools/hooks/port_buffers.tcl \
+	flow/ijiraq_flt/strip_repeaters.tcl \
 	$(SLICE_VIEWS)/flt_slice.lef $(SLICE_VIEWS)/flt_slice_SS.lib $(SLICE_VIEWS)/flt_slice_FF.lib
 
 # SLICE VIEWS
@@ -54,7 +54,7 @@ $(ABSTRACT_DB): FORCE
 endif
 
 $(ABSTRACT_VIEWS)/abstract_%.inputs: $(ABSTRACT_DB) FORCE
-	$(call stamp,$(ABSTRACT_DB) flow/flt_slice/abstract.tcl $(ABSTRACT_SDC) $(call abstract_libs,$*))
+	$(call stamp,$(ABSTRACT_DB) flow/flt_slice/abstract.tcl tools/hooks/extraction.tcl $(ABSTRACT_SDC) $(call abstract_libs,$*))
 
 $(ABSTRACT_VIEWS)/flt_slice_%.lib: $(ABSTRACT_VIEWS)/abstract_%.inputs
 	ABSTRACT_CORNER=$* ABSTRACT_DB=$(ABSTRACT_DB) ABSTRACT_VIEWS=$(ABSTRACT_VIEWS) ABSTRACT_SDC=$(ABSTRACT_SDC) \

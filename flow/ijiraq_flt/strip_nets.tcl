@@ -9,6 +9,7 @@
 set fast_pins [get_pins {u_slice*/lk0_in_* u_slice*/lk1_in_* u_slice*/lk_credit u_slice*/rsp_*
   u_slice*/clear u_slice*/table_ready u_slice*/idle}]
 set slow_pins [get_pins {u_slice*/up_in_* u_slice*/up_done u_slice*/up_fail u_slice*/ev_* u_slice*/scan_in* u_slice*/scan_out*}]
-set_net_routing -layers $strip_fast_layers [get_nets -of_objects $fast_pins]
-set_net_routing -layers $strip_slow_layers [get_nets -of_objects $slow_pins]
+source tools/hooks/net_layers.tcl
+keep_nets_on_layers $strip_fast_layers [get_nets -of_objects $fast_pins]
+keep_nets_on_layers $strip_slow_layers [get_nets -of_objects $slow_pins]
 
