@@ -109,5 +109,9 @@ for cell in layout.each_cell():
 if missing:
     fail(f"{len(missing)} cells have no layout: {' '.join(sorted(missing)[:10])}")
 
-layout.write(args.out)
+# The records carry no date, so an unchanged layout gives the same file, as the sign-off's check of
+# the levels wants from a rebuilt slice.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"gds_merge: wrote {args.out} with top cell {design.name} and {layout.cells()} cells")
