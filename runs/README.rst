@@ -187,6 +187,17 @@ their parasitics (``top_route_9.rst``), so their top slack figures are not compa
      - 0
      - 15,194 cells, 47.2%
 
+   * - slice-route-6
+     - 997a8a0
+     - flt_slice
+     - whole sign-off, SIGNOFF PASS (layout of slice-route-3, GDS without dates)
+     - +15.8
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 15,194 cells, 47.2%
+
    * - top-route-9
      - 9bcee32 less a3598ce
      - ijiraq_flt
@@ -202,6 +213,17 @@ their parasitics (``top_route_9.rst``), so their top slack figures are not compa
      - 9bcee32
      - ijiraq_flt
      - GDS, whole sign-off, SIGNOFF OPEN (slack)
+     - -32.3
+     - -3,341
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 44,179 cells
+
+   * - top-route-12
+     - 997a8a0
+     - ijiraq_flt
+     - GDS, whole sign-off, SIGNOFF OPEN (slack); the layout of top-route-10, GDS without dates
      - -32.3
      - -3,341
      - +2.0 (FF)
@@ -242,8 +264,8 @@ on a clean clone of commit 9e05d90 (exit 0): sources and bench at both levels, t
 (open, 23 of 30 and 13 of 20 caught), and the early sign-off of both levels. ``excerpts/
 slice_floorplan_check.txt`` holds the floorplan and scan check of the slice's placed DEF from the same run.
 
-``excerpts/slice_route_5_signoff.txt`` and ``excerpts/top_route_10_signoff.txt`` hold the verdict lines of
+``excerpts/slice_route_6_signoff.txt`` and ``excerpts/top_route_12_signoff.txt`` hold the verdict lines of
 the latest whole sign-off at each level; ``excerpts/top_route_10_flat_timing.txt`` holds the top's flat
-timing summary and worst paths. ``excerpts/top_route_7_signoff.txt`` and
+timing summary and worst paths, on the layout that top-route-12 rebuilt. ``excerpts/top_route_7_signoff.txt`` and
 ``excerpts/top_route_7_flat_timing.txt`` are those of run top-route-7, on the slice views without
 parasitics.

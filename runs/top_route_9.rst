@@ -1,5 +1,5 @@
 Top closure with corrected slice views
-=====================================
+======================================
 
 The whole sign-off of top-route-7 passed every check but slack, IR drop, the scan enable's slew and
 the levels check, and flat timing of the same run read about 80 ps worse than the sign-off on the
@@ -146,5 +146,18 @@ top-route-9:
 Its sign-off (slack only) read -29.9 ps on 111 ends, against 312 in top-route-10, with no miss left on
 the clear path or into the slices; but hold at FF missed by 19.0 ps on 474 lookup-input ends, and the
 route stage had already left -9.1 ps of hold there before the ECO stage's trim took out 45 buffers.
-Its TT figures are not valid: that copy had not rebuilt the slice's TT view. The trial is not taken;
-the lookup inputs' window, not these groups, limits the top.
+Its TT figures are not valid: that copy had not rebuilt the slice's TT view. The same two placement
+and tree changes without the change to the trim, on a copy of commit 997a8a0, gave the same route
+stage (-36.4 ps, hold -9.1 ps) and read -30.0 ps on 111 ends and -18.0 ps of hold at FF in the
+sign-off, so the hold came from the tree and not from the trim. The trial is not taken; the lookup
+inputs' window, not these groups, limits the top. A trim that keeps 8 ps of hold, alone on the
+layout of top-route-10, took out 2 buffers and left 307 ends missing.
+
+top-route-12 (commit 997a8a0)
+-----------------------------
+
+The layout scripts now reach the layout tool's own commands through hooks in ``tools/hooks``, and
+the merged GDS carries no dates. The slice and the top rebuilt from the floorplan gave the same DEF,
+netlist and SPEF files as slice-route-3 and top-route-10, byte for byte. The slice's whole sign-off
+of that rebuild (slice-route-6) passes, and the top's (top-route-12) reads what top-route-10 read:
+SIGNOFF OPEN, setup -32.3 ps on 312 ends, everything else passing.
