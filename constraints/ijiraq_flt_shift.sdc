@@ -24,36 +24,51 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # PORT REFERENCE
-# Port delays count from the mean clock arrival at the registers.
+# Port delays count from the mean clock arrival at the registers, which the chip's tree gives the
+# registers outside the block (the integration notes). The sign-off times each corner in a session
+# of its own and takes that arrival there as a figure, so the block's derate applies to its own
+# clock paths and not to the outside registers'. The layout flow loads two corners in one session,
+# where one figure cannot hold for both: it sets port_reference to pin, and the ports then count
+# from the register nearest the mean at each corner, which derates the outside clock as well.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival pclk]
+if {[info exists ::port_reference] && $::port_reference eq "pin"} {
+  set core [at_mean_arrival clk]
+  set apb [at_mean_arrival pclk]
+  set core_arrival 0.0
+  set apb_arrival 0.0
+} else {
+  set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  set core [list -clock clk]
+  set apb [list -clock pclk]
+  set core_arrival [expr {$tree_built ? [mean_clock_arrival clk] : 0.0}]
+  set apb_arrival [expr {$tree_built ? [mean_clock_arrival pclk] : 0.0}]
+}
 
 # LOOKUP PORTS
 set lookup_requests [get_ports {lk*_req_valid lk*_req_key[*] lk*_req_tag[*]}]
-set_input_delay {*}$core -max 613 $lookup_requests
-set_input_delay {*}$core -min 0 $lookup_requests
-set_output_delay {*}$core -max 613 [get_ports lk*_req_ready]
-set_output_delay {*}$core -min 0 [get_ports lk*_req_ready]
+set_input_delay {*}$core -max [expr {613 + $core_arrival}] $lookup_requests
+set_input_delay {*}$core -min [expr {0 + $core_arrival}] $lookup_requests
+set_output_delay {*}$core -max [expr {613 - $core_arrival}] [get_ports lk*_req_ready]
+set_output_delay {*}$core -min [expr {0 - $core_arrival}] [get_ports lk*_req_ready]
 set lookup_responses [get_ports {lk*_rsp_valid lk*_rsp_data[*]}]
-set_output_delay {*}$core -max 425 $lookup_responses
-set_output_delay {*}$core -min 0 $lookup_responses
+set_output_delay {*}$core -max [expr {425 - $core_arrival}] $lookup_responses
+set_output_delay {*}$core -min [expr {0 - $core_arrival}] $lookup_responses
 
 # UPDATE PORT
 set update_requests [get_ports {up_req_valid up_req_op up_req_key[*] up_req_index[*]}]
-set_input_delay {*}$core -max 470 $update_requests
-set_input_delay {*}$core -min 0 $update_requests
+set_input_delay {*}$core -max [expr {470 + $core_arrival}] $update_requests
+set_input_delay {*}$core -min [expr {0 + $core_arrival}] $update_requests
 set update_outputs [get_ports {up_req_ready up_cpl_valid up_cpl_fail}]
-set_output_delay {*}$core -max 470 $update_outputs
-set_output_delay {*}$core -min 0 $update_outputs
+set_output_delay {*}$core -max [expr {470 - $core_arrival}] $update_outputs
+set_output_delay {*}$core -min [expr {0 - $core_arrival}] $update_outputs
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay {*}$apb -max 4000 $apb_inputs
-set_input_delay {*}$apb -min 0 $apb_inputs
+set_input_delay {*}$apb -max [expr {4000 + $apb_arrival}] $apb_inputs
+set_input_delay {*}$apb -min [expr {0 + $apb_arrival}] $apb_inputs
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay {*}$apb -max 4000 $apb_outputs
-set_output_delay {*}$apb -min 0 $apb_outputs
+set_output_delay {*}$apb -max [expr {4000 - $apb_arrival}] $apb_outputs
+set_output_delay {*}$apb -min [expr {0 - $apb_arrival}] $apb_outputs
 
 # RESETS
 # With test_mode set the resets bypass their synchronizers and reach every
