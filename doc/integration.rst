@@ -30,7 +30,9 @@ Clocks
 Port timing counts from the mean clock arrival at the block's port registers, not from the clock pin. The
 block's tree keeps those registers within 30 ps of their mean. The chip's clock tree must therefore
 deliver the clock to the registers outside the block with the block's insertion delay added, so that both
-ends of a port path see the same edge.
+ends of a port path see the same edge. The block's sign-off takes that arrival as a figure at each corner
+and applies its 5% derate to its own clock and data paths only, so the variation between the chip tree's
+branch to the outside registers and its branch to the block must come out of the port budgets.
 
 The mean insertion delay from each clock pin to its port registers is given below (sign-off of run
 top-route-10, whose setup still misses by up to 32 ps on the lookup inputs). The chip's tree must add

@@ -580,7 +580,9 @@ All budgets hold at SS, 0.63 V, 100 C, with 5% OCV, and hold also at FF.
 The port budgets count from the mean clock arrival at the block's port registers. The clock tree keeps
 those registers within 30 ps of their mean. The block's clock insertion delay to them is given to the
 chip team in the Ijiraq-FLT integration notes, so that the chip's clock tree balances the outside
-registers against it.
+registers against it. The sign-off takes that arrival as a figure at each corner, so the outside
+registers' clock carries none of the block's derate; the layout flow, which holds two corners in one
+session, times the ports from the register nearest the mean instead, which is stricter.
 
 Hub-to-slice hop
 ~~~~~~~~~~~~~~~~

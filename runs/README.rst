@@ -231,6 +231,17 @@ their parasitics (``top_route_9.rst``), so their top slack figures are not compa
      - 0
      - 44,179 cells
 
+   * - top-route-13
+     - 549c5bf
+     - ijiraq_flt
+     - GDS, whole sign-off, SIGNOFF OPEN (slack); the layout of top-route-10, ports timed from the mean clock arrival as a figure
+     - -12.1
+     - -73
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 44,179 cells
+
    * - top-route-11
      - 9bcee32 and trial changes
      - ijiraq_flt
@@ -253,8 +264,8 @@ Records
 * ``top_route_3.rst``: the cell density and gcell findings, the RTL and flow changes that closed the
   top's detailed route, the top's sign-off runs and flat timing (top-route-3 to top-route-5).
 * ``top_route_9.rst``: the slice views that had no parasitics, the grid over the slices, the ECO
-  stage's hold trim, the scan of the reset synchronizers, and what the top misses on corrected views
-  (top-route-8 to top-route-11).
+  stage's hold trim, the scan of the reset synchronizers, what the top misses on corrected views, the
+  hook rebuild and where the ports count from (top-route-8 to top-route-13).
 
 Sign-off excerpts
 -----------------
@@ -264,8 +275,8 @@ on a clean clone of commit 9e05d90 (exit 0): sources and bench at both levels, t
 (open, 23 of 30 and 13 of 20 caught), and the early sign-off of both levels. ``excerpts/
 slice_floorplan_check.txt`` holds the floorplan and scan check of the slice's placed DEF from the same run.
 
-``excerpts/slice_route_6_signoff.txt`` and ``excerpts/top_route_12_signoff.txt`` hold the verdict lines of
-the latest whole sign-off at each level; ``excerpts/top_route_10_flat_timing.txt`` holds the top's flat
-timing summary and worst paths, on the layout that top-route-12 rebuilt. ``excerpts/top_route_7_signoff.txt`` and
+``excerpts/slice_route_6_signoff.txt`` and ``excerpts/top_route_13_signoff.txt`` hold the verdict lines of
+the latest whole sign-off at each level; ``excerpts/top_route_13_flat_timing.txt`` holds the top's flat
+timing summary and worst paths with the same constraints. ``excerpts/top_route_7_signoff.txt`` and
 ``excerpts/top_route_7_flat_timing.txt`` are those of run top-route-7, on the slice views without
 parasitics.

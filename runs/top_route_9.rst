@@ -161,3 +161,39 @@ the merged GDS carries no dates. The slice and the top rebuilt from the floorpla
 netlist and SPEF files as slice-route-3 and top-route-10, byte for byte. The slice's whole sign-off
 of that rebuild (slice-route-6) passes, and the top's (top-route-12) reads what top-route-10 read:
 SIGNOFF OPEN, setup -32.3 ps on 312 ends, everything else passing.
+
+top-route-13 (commit 549c5bf): where the ports count from
+---------------------------------------------------------
+
+The lookup inputs' window was short because the port delays counted from the register nearest the
+mean clock arrival, whose own clock path took the block's 5% derate with no common-path credit
+against the port register's: 99 ps of the worst input's setup at SS. The outside register is clocked
+by the chip's tree at the block's published insertion delay, and the block's derate does not belong
+on that clock. The top's constraints therefore take the mean arrival as a figure at each sign-off
+corner (``mean_clock_arrival``), and the derate stays on the block's own clock and data paths. The
+layout flow loads two corners in one session, where one figure cannot hold for both, so it keeps the
+register reference, which is right at each corner and stricter; the layout does not change (the top
+rebuilt at commit 549c5bf gave the same files as top-route-10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Whole sign-off on the layout of top-route-10
+     - top-route-12
+     - top-route-13
+   * - setup at SS
+     - -32.3 ps, 312 ends (300 lookup inputs)
+     - -12.1 ps, 12 ends (no port)
+   * - hold, worst corner
+     - +2.0 ps
+     - +7.2 ps
+   * - flat timing
+     - hold misses on lookup inputs
+     - passes in both modes (setup +0.2 ps, hold +6.9 ps at FF)
+
+The sign-off's sdc, constrained, clocks and exceptions checks pass with the new constraints. The 12
+ends that still miss are top-internal: nine bits of the replay counter (``u_core_regs.replay_seen``
+into ``u_core_regs.replays``, -12.1 ps: the event registers stand in the strips and the counter in the
+hub, so eight repeaters precede the adder), two response merge paths (-9.5 ps) and one response
+FIFO into the merge (-5.1 ps). The flow's own extraction reads the worst of them at +1.5 ps, so its
+ECO stage does not work on them; a trial with a 25 ps setup margin in that stage undid every round.
