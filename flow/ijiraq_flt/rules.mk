@@ -74,6 +74,10 @@ $(ABSTRACT_VIEWS)/flt_slice.lef: $(ABSTRACT_VIEWS)/flt_slice_SS.lib
 # CHANNEL CHECK
 # The placed top must keep every plain channel within 12 um and every slice in
 # its row's orientation; a channel widened on purpose must fail.
+# The ECO revision has no placed stage of its own: its final top keeps the slices where the base put them.
+ifeq ($(REVISION),eco)
+CHANNEL_DEF ?= $(FLOW_BUILD)/ijiraq_flt/6_final.def
+endif
 CHANNEL_DEF ?= $(FLOW_BUILD)/ijiraq_flt/4_place.def
 CHANNEL_LEFS = $(SLICE_VIEWS)/flt_slice.lef $(CELL_LEFS)
 
