@@ -600,22 +600,26 @@ SIGNOFF_OUT = $(FLOW_BUILD)/signoff
 SLICE_CHECKS = check-vt check-vt-fails check-utilization check-utilization-fails check-clock check-clock-fails \
 	scan-shift scan-shift-fails
 TOP_CHECKS = check-vt check-clock check-channels check-channels-fails scan-shift flat-timing flat-timing-fails
+# RELEASE=1 runs every sign-off with the release bars, under which nothing may be open.
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
+# The base revision first, then the ECO revision on its databases (ECO SIGN-OFF).
 signoff:
 	status=0; \
 	$(MAKE) LEVEL=flt_slice gds || status=1; \
-	signoff run signoff/flt_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/flt_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) LEVEL=ijiraq_flt abstract gds || status=1; \
-	signoff run signoff/ijiraq_flt.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ijiraq_flt.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SLICE_CHECKS); do $(MAKE) LEVEL=flt_slice $$check || status=1; done; \
 	for check in $(TOP_CHECKS); do $(MAKE) LEVEL=ijiraq_flt $$check || status=1; done; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # HAND-OFF
 # Both levels of each revision in build/handoff/REVISION/LEVEL, with a manifest of every file: the
-# base revision from build/LEVEL and the ECO revision from build/eco/LEVEL. Parasitics, constraints
-# and the top's own views are written from the routed DEF in OpenROAD, one mode and one corner a
-# session, as the sign-off reads them. Stamps and logs go to build/handoff/REVISION/work.
+# base revision from build/LEVEL and the ECO revision from build/eco/LEVEL. The parasitics are each
+# level's 6_final.spef; the constraints and the top's own views are written from the routed DEF in
+# OpenROAD, one mode and one corner a session, as the sign-off reads them. Stamps and logs go to build/handoff/REVISION/work.
 # HANDOFF_REBUILD=0 takes the databases as they stand, and HANDOFF_RUN_REVISION_LEVEL names the run
 # of each database in the manifest.
 HANDOFF_REVISIONS ?= base eco
@@ -625,7 +629,6 @@ HANDOFF_SIGNOFF ?= $(FLOW_BUILD)/signoff
 HANDOFF_LEVELS = flt_slice ijiraq_flt
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 handoff_database_base = $(FLOW_BUILD)
 handoff_database_eco = $(ECO_BUILD)
 
@@ -642,14 +645,17 @@ endif
 
 # Each revision's databases are brought up to date first, the slice before the top.
 handoff-databases-base:
-	$(MAKE) LEVEL=flt_slice gds
-	$(MAKE) LEVEL=ijiraq_flt abstract gds
+	$(MAKE) LEVEL=flt_slice gds $(FLOW_BUILD)/flt_slice/6_final.spef
+	$(MAKE) LEVEL=ijiraq_flt abstract gds $(FLOW_BUILD)/ijiraq_flt/6_final.spef
 
 # The files that the views are written from, in the folder of revision $(1).
-handoff_needs = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(handoff_database_$(1))/$(level)/,6_final.def 6_final.v 6_final.gds)) \
+handoff_needs = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(handoff_database_$(1))/$(level)/,6_final.def 6_final.v 6_final.gds \
+	6_final.spef)) \
 	$(addprefix $(handoff_database_$(1))/flt_slice/views/,flt_slice.lef $(foreach corner,$(HANDOFF_CORNERS),flt_slice_$(corner).lib))
 
 handoff-databases-eco:
+	$(MAKE) REVISION=eco LEVEL=flt_slice gds $(ECO_BUILD)/flt_slice/6_final.spef && \
+	$(MAKE) REVISION=eco LEVEL=ijiraq_flt abstract gds $(ECO_BUILD)/ijiraq_flt/6_final.spef && \
 	$(MAKE) $(call handoff_needs,eco) || { \
 		echo 'handoff: the ECO revision needs its databases in $(handoff_database_eco), which could not be made'; exit 1; }
 
@@ -677,7 +683,10 @@ handoff_lefs_flt_slice = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 handoff_lefs_ijiraq_flt = $(handoff_lefs_flt_slice) $(handoff_views)/flt_slice.lef
 handoff_libs_flt_slice = $(call handoff_cell_libs,$(1))
 handoff_libs_ijiraq_flt = $(call handoff_cell_libs,$(1)) $(handoff_views)/flt_slice_$(1).lib
-handoff_sdc = constraints/$(1)_$(2).sdc constraints/$(1)_scan.sdc
+# The ECO revision reads the constraints of its patched copy (ECO REVISION).
+handoff_constraints_base = constraints
+handoff_constraints_eco = $(ECO_BUILD)/tree/constraints
+handoff_sdc = $(addprefix $(handoff_constraints_$(HANDOFF_REVISION))/,$(1)_$(2).sdc $(1)_scan.sdc)
 
 
 # Copies, as database file and hand-off name. The slice's abstract and timing views are the ones
@@ -704,13 +713,13 @@ endef
 
 # Stamps of each level's copies, extraction and timing sessions.
 handoff_copy_inputs = $(foreach pair,$(handoff_copies_$(1)),$(call handoff_database,$(1))/$(call handoff_from,$(pair)))
-handoff_parasitic_inputs = $(call handoff_database,$(1))/6_final.def $(handoff_lefs_$(1)) $(HANDOFF_RULES) \
-	scripts/handoff_parasitics.tcl
+handoff_parasitic_inputs = $(call handoff_database,$(1))/6_final.spef
 handoff_timing_inputs = $(call handoff_database,$(1))/6_final.def $(HANDOFF_DIR)/$(1)/$(1)_SS.spef $(handoff_lefs_$(1)) \
 	$(sort $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs_$(1),$(corner)))) \
 	$(sort $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))) /opt/signoff/sdc.tcl scripts/handoff_timing.tcl
 
-# ASAP7 has one set of extraction rules, so the three corners' SPEF files are one extraction.
+# ASAP7 has one set of extraction rules, so the three corners' SPEF files are one extraction: the
+# level's 6_final.spef, which the open extractor writes as the sign-off extracts it (PARASITICS).
 define handoff_level
 $(HANDOFF_WORK)/$(1)/copies.inputs: FORCE
 	$$(call stamp,$$(call handoff_copy_inputs,$(1)))
@@ -718,15 +727,9 @@ $(HANDOFF_WORK)/$(1)/copies.inputs: FORCE
 $(HANDOFF_WORK)/$(1)/parasitics.inputs: FORCE
 	$$(call stamp,$$(call handoff_parasitic_inputs,$(1)))
 
-# The date line is blanked, so that the same layout gives the same file.
 $(HANDOFF_DIR)/$(1)/$(1)_SS.spef: $(HANDOFF_WORK)/$(1)/parasitics.inputs
 	mkdir -p $$(@D)
-	HANDOFF_LEFS="$(strip $(handoff_lefs_$(1)))" HANDOFF_DEF=$(call handoff_database,$(1))/6_final.def \
-		HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$(HANDOFF_WORK)/$(1)/extracted.spef \
-		$(OPENROAD) scripts/handoff_parasitics.tcl > $(HANDOFF_WORK)/$(1)/parasitics.log 2>&1 || \
-		{ tail -n 5 $(HANDOFF_WORK)/$(1)/parasitics.log; exit 1; }
-	sed 's/^\*DATE .*/*DATE ""/' $(HANDOFF_WORK)/$(1)/extracted.spef > $$@
-	rm $(HANDOFF_WORK)/$(1)/extracted.spef
+	cp $(call handoff_database,$(1))/6_final.spef $$@
 
 $(HANDOFF_DIR)/$(1)/$(1)_TT.spef $(HANDOFF_DIR)/$(1)/$(1)_FF.spef: $(HANDOFF_DIR)/$(1)/$(1)_SS.spef
 	cp $$< $$@
@@ -765,7 +768,7 @@ handoff_sources = $(foreach level,$(HANDOFF_LEVELS), \
 	$(foreach pair,$(handoff_copies_$(level)), \
 		--file $(level)/$(call handoff_to,$(pair)) '$(call handoff_database,$(level))/$(call handoff_from,$(pair))') \
 	$(foreach corner,$(HANDOFF_CORNERS), \
-		--file $(level)/$(level)_$(corner).spef 'extraction of $(call handoff_database,$(level))/6_final.def') \
+		--file $(level)/$(level)_$(corner).spef '$(call handoff_database,$(level))/6_final.spef, extraction of its 6_final.def') \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 		--file $(level)/$(level)_$(mode)_$(corner).sdc '$(call handoff_sdc,$(level),$(mode)) at $(corner)'))) \
 	$(foreach corner,$(HANDOFF_CORNERS), \
@@ -812,7 +815,7 @@ eco_room_run = FLOW_LIBS="$(eco_room_libs_$(2))" FLOW_LEFS="$(LEFS)" ROOM_DEF=$(
 eco-room: $(OUT)/6_final.odb $(OUT)/6_final.spef $(filter $(HANDOFF_LIBERTY)/%,$(call handoff_cell_libs,SS) $(call handoff_cell_libs,FF))
 	rm -f $(OUT)/reports/eco_room.rpt $(OUT)/logs/eco_room.log
 	status=0; \
-	for run in func:SS:setup func:SS:hold func:FF:hold shift:SS:hold shift:FF:hold; do \
+	for run in func:SS:setup func:SS:hold func:FF:hold shift:SS:setup shift:SS:hold shift:FF:hold; do \
 		mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; check=$${rest#*:}; \
 		$(MAKE) -s eco-room-run ROOM_RUN="$$mode $$corner $$check" || status=1; \
 	done; cat $(OUT)/reports/eco_room.rpt; exit $$status
@@ -955,18 +958,19 @@ endif
 
 # ECO SIGN-OFF
 # Both levels of the ECO revision from the base databases to GDS, the sign-off command on each, the
-# slice first, then the project's own checks on the ECO layouts. The base revision must be built first
-# (rule signoff). The channel check reads the placed top, which the ECO revision keeps from the base.
+# slice first, then the project's own checks on the ECO layouts. The base revision must be built first,
+# as rule signoff does. The channel check reads the ECO revision's final top, whose slices
+# keep the base placement.
 ECO_SLICE_CHECKS = eco-cells-fails check-vt check-utilization check-clock scan-shift
-ECO_TOP_CHECKS = eco-cells-fails check-vt check-clock scan-shift flat-timing
+ECO_TOP_CHECKS = eco-cells-fails check-vt check-clock check-channels scan-shift flat-timing
 
 .PHONY: signoff-eco
 signoff-eco:
 	status=0; \
 	$(MAKE) REVISION=eco LEVEL=flt_slice gds eco-design eco-cells || status=1; \
-	signoff run signoff/flt_slice_eco.toml -j $(THREADS) || status=1; \
+	signoff run signoff/flt_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) REVISION=eco LEVEL=ijiraq_flt abstract gds eco-design eco-cells || status=1; \
-	signoff run signoff/ijiraq_flt_eco.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ijiraq_flt_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_SLICE_CHECKS); do $(MAKE) REVISION=eco LEVEL=flt_slice $$check || status=1; done; \
 	for check in $(ECO_TOP_CHECKS); do $(MAKE) REVISION=eco LEVEL=ijiraq_flt $$check || status=1; done; \
 	exit $$status
