@@ -219,6 +219,10 @@ $(OUT)/%.spef: $(OUT)/%.spef.inputs
 	sed 's/^\*DATE .*/*DATE ""/' $@.raw > $@
 	rm $@.raw
 
+# Stamps and SPEF files reached through the pattern rules are kept. As intermediate files make deleted
+# the stamps at the end of each call, so that every later call extracted the ECO stages again.
+.PRECIOUS: $(OUT)/%.spef.inputs $(OUT)/%.spef
+
 $(OUT)/6_final.inputs: $(ROUTED) FORCE
 	$(call stamp,$(ROUTED) $(LAYOUT_COMMON) flow/$(LEVEL)/final.tcl)
 
