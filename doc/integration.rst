@@ -35,15 +35,17 @@ Port timing counts from the mean clock arrival at the block's port registers, no
 This arrival is the point that the chip balances against. The chip's tree must clock the registers
 outside the block that meet its ports at the clock pin's edge plus the insertion delay below, so that
 both ends of a port path see the same edge. The block's tree keeps its port registers within 30 ps of
-their mean (the sign-off's clock check, run top-route-13).
+their mean: 20.2 ps at SS, 12.5 ps at TT and 10.8 ps at FF (the sign-off's clock check in the clean
+``make signoff`` of commit 239552f, run top-route-14).
 
 The sign-off takes that arrival as a figure at each corner and applies its 5% derate to the block's own
 clock and data paths only. The variation between the chip tree's branch to the outside registers and
 its branch to the block must therefore come out of the port budgets.
 
 The mean insertion delay from each clock pin to the port registers is given below, in both modes. The
-base figures come from run top-route-13, both from its whole sign-off and from the hand-off constraints
-written on its layout, which agree. Shift gives the same figures, since the clock gates pass the clock
+base figures come from run top-route-14, both from its whole sign-off in the clean ``make signoff`` of
+commit 239552f and from the hand-off constraints written on its layout, which agree. The ECO figures
+come from the hand-off constraints written on the ECO revision's layout (run top-eco-1). Shift gives the same figures, since the clock gates pass the clock
 there too.
 
 .. list-table::
@@ -56,30 +58,31 @@ there too.
      - FF
    * - ``clk``
      - base
-     - 722.1 ps
-     - 552.9 ps
-     - 456.9 ps
+     - 791.9 ps
+     - 597.9 ps
+     - 487.5 ps
    * - ``pclk``
      - base
-     - 120.9 ps
-     - 87.6 ps
-     - 69.0 ps
+     - 122.1 ps
+     - 88.5 ps
+     - 69.6 ps
    * - ``clk``
      - ECO
-     - to be filled from its run
-     - to be filled from its run
-     - to be filled from its run
+     - 792.1 ps
+     - 598.0 ps
+     - 487.6 ps
    * - ``pclk``
      - ECO
-     - to be filled from its run
-     - to be filled from its run
-     - to be filled from its run
+     - 122.1 ps
+     - 88.5 ps
+     - 69.6 ps
 
-The ECO revision keeps the clock tree. Its new flops join existing leaves, so its figures are expected
-to stay close to the base ones, but only its own run can give them.
+The ECO revision keeps the clock tree. Its eight new flops join existing leaves, and its figures lie
+within 0.2 ps of the base ones.
 
 Inside each slice the mean arrival at the registers is 204.6 ps at SS, 150.5 ps at TT and 120.6 ps at FF
-from the slice's ``clk`` pin (run slice-route-6, the layout of slice-route-3). The slice's timing views
+from the slice's ``clk`` pin (run slice-route-7, the layout of slice-route-3), and 204.7 ps, 150.6 ps
+and 120.6 ps in the ECO revision (run slice-eco-1). The slice's timing views
 carry it as their clock tree path.
 
 Port budgets
@@ -116,7 +119,7 @@ the same delays stand against the 10 ns clocks.
 
 Each hand-off SDC states its port reference in its first lines. In the top's SDC every input delay is the
 budget plus the corner's mean arrival and every output delay is the budget less it, both counted from the
-clock pin (at SS, for example, the lookup inputs carry 613 + 722.1 ps). The top's timing models count
+clock pin (at SS, for example, the lookup inputs carry 613 + 791.9 ps). The top's timing models count
 from the clock pin too, with the tree inside their arcs, so a chip timed on the models balances the
 outside registers itself.
 
@@ -241,11 +244,11 @@ The block has one supply, with the pins VDD and VSS on M9, and takes them from t
      - ECO revision
    * - top grid, from the bumps
      - 2.5%
-     - 2.29% VDD, 1.99% VSS (top-route-13)
+     - 2.29% VDD, 1.99% VSS (top-route-14)
      - to be filled from its run
    * - slice, from its pins
      - 0.5%
-     - 0.41% (slice-route-4)
+     - 0.41% (slice-route-7)
      - to be filled from its run
 
 Revisions
@@ -262,13 +265,15 @@ clock tree, macros, pins and existing placement stay as they are.
   any APB write to 0x00C clears all bits. The address reads 0 in the base revision.
 
 The slice of the ECO revision is a new partition with its own GDS, netlist and views, placed eight times
-as before. The top of each revision must be used with the slice of the same revision.
+as before. The top of each revision must be used with the slice of the same revision. The ECO slice adds
+153 cells and removes 47 of the base slice's, and the ECO top adds 122 and removes 29; neither moves a
+cell of the base (runs slice-eco-1 and top-eco-1, the project's cell count against the base DEF).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/REVISION/LEVEL`` for the base and
-the ECO revision, and ``make handoff REVISION=base`` writes the base revision alone. The folder names the
+the ECO revision, and ``make handoff HANDOFF_REVISIONS=base`` writes the base revision alone. The folder names the
 revision. The files keep the same names in both, since the ports and the outline are the same.
 
 .. list-table::
@@ -305,12 +310,12 @@ from. It also gives the commit of the checkout, whether make rebuilt the databas
 each level and the verdict of any sign-off report that names the same DEF.
 
 The kit has a single set of extraction rules, so the sign-off extracts each layout once and times every
-corner on that one file. The three SPEF files of a level are therefore the same extraction. We write
-them from the routed DEF in OpenROAD with the kit's rules and via resistances, which reproduces the
-sign-off's own file, so we do not hand off the layout flow's extraction (``6_final.spef``), which the
-sign-off does not read. The flow's ``6_final.sdc`` is not handed off either. It holds the port delays
-against a register at each corner that the layout flow uses, where the sign-off and these SDCs count
-from the clock pin with the mean arrival as a figure.
+corner on that one file. The three SPEF files of a level are therefore the same extraction: the level's
+``6_final.spef``, which make writes from the routed DEF with OpenROAD's extractor, the kit's rules and the
+platform's via resistances (``scripts/extract_spef.tcl``). That reproduces the sign-off's own file. The
+layout tool's own extraction is not handed off. The flow's ``6_final.sdc`` is not handed off either. It
+holds the port delays against a register at each corner that the layout flow uses, where the sign-off and
+these SDCs count from the clock pin with the mean arrival as a figure.
 
 The bank and bitmap macros have a typical timing view only, so the Liberty timing of the paths through
 them is an estimate at SS and FF.
@@ -318,24 +323,26 @@ them is an estimate at SS and FF.
 What was run
 ------------
 
-For the base revision, ``make handoff REVISION=base HANDOFF_REBUILD=0`` wrote every view from the
-databases of runs slice-route-6 and top-route-13, taken as they stand. The slice's sign-off of
-slice-route-6 passes, and the top's of top-route-13 is SIGNOFF OPEN on setup at 12 top-internal ends.
-The checks below were made once on these views.
+``make handoff`` at commit 386512a wrote every view of both revisions in 23 minutes, after make had
+brought the databases up to date: the base revision from runs slice-route-7 and top-route-14, which the
+clean ``make signoff`` of commit 239552f signed off at both levels, and the ECO revision from runs
+slice-eco-1 and top-eco-1. The checks below were made on these views.
 
-* Each SPEF file is the same, line for line apart from the date, as the parasitics of the whole sign-off
-  of its run.
-* Each of the twelve SDC files has the same constraints as the sign-off's reading of that mode and corner
-  in the same runs, with values within 0.001 ps.
-* A timing session refuses a SPEF without the net of an input port or of an output port, and the
-  manifest refuses a missing or empty file and a file that it does not list.
+* The slice's SPEF files of both revisions are the same, line for line apart from the date, as the
+  parasitics of the slice's whole sign-off (the clean run's, and the ECO slice's run). The top's were
+  not compared in this run, since the sign-off keeps no copy of the top's parasitics after the run. On
+  the base top of run top-route-14 the same extraction script wrote the sign-off's SPEF byte for byte
+  below its header (``runs/top_route_14.rst``).
+* The insertion delays that the SDC files state equal the mean arrivals of the sign-off's clock check in
+  the clean run, at every corner, to 0.1 ps.
+* The comparison of all twelve SDC files with the sign-off's reading, and the refusals of a SPEF without a
+  port's net and of a manifest with a missing, empty or unlisted file, were made on the views of runs
+  slice-route-6 and top-route-13 and not repeated.
 
 These were not run:
 
-* The ECO revision. Its databases do not exist yet, so its views, manifest and every figure marked above
-  are to be filled from its run.
 * No check compares the top's timing models and abstract with its layout, and the sign-off reads neither.
-  The slice's views are compared with the layout only through the flat timing of the top (run
-  top-route-13).
+  The slice's views are compared with the layout only through the flat timing of the top (the clean
+  run of commit 239552f for the base, run top-eco-1 for the ECO revision).
 * The slice's views were written by the layout flow on its own extraction, not on the sign-off's.
 * No chip-level tool has read these views.
