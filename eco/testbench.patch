@@ -1,7 +1,7 @@
 Testbench of the ECO revision: diff -u of the changed bench, case generator and design file against the frozen ones. The copy's generator writes its case files.
 --- a/design.json
 +++ b/design.json
-@@ -24,7 +24,12 @@
+@@ -24,18 +24,23 @@
                       "tests/cases/clear.hex",
                       "tests/cases/flood.hex",
                       "tests/cases/seed.hex",
@@ -14,21 +14,23 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
 +                     "tests/cases/eco_fail_status.hex"],
              "seconds": 40,
              "plusargs": ["+test=workload",
-                          "+test=wrap",
-@@ -37,7 +42,12 @@
+-                         "+test=wrap",
++                         "+test=wrap+eco_fence_wrap",
+                          "+test=chain",
+-                         "+test=replay",
+-                         "+test=sameslice",
+-                         "+test=apb",
++                         "+test=replay+eco_fence_row",
++                         "+test=sameslice+eco_fence_cover",
++                         "+test=apb+eco_fail_status",
+                          "+test=corereset",
+                          "+test=apbreset",
                           "+test=clear",
-                          "+test=flood",
+-                         "+test=flood",
++                         "+test=flood+eco_fence_c4",
                           "+test=seed",
--                         "+test=mixed"]},
-+                         "+test=mixed",
-+                         "+test=eco_fence_row",
-+                         "+test=eco_fence_cover",
-+                         "+test=eco_fence_wrap",
-+                         "+test=eco_fence_c4",
-+                         "+test=eco_fail_status"]},
+                          "+test=mixed"]},
    "spec": "doc/specification.rst",
-   "model": "model/flt_model.py",
-   "macros": ["fakeram_256x128", "fakeregfile_128x64", "flt_slice"],
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -28,8 +28,9 @@
@@ -326,7 +328,16 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
      logic [31:0] crc;
 --- a/tb/tb_ijiraq_flt.sv
 +++ b/tb/tb_ijiraq_flt.sv
-@@ -229,6 +229,20 @@
+@@ -136,6 +136,8 @@
+ 
+   // RUN STATE
+   string   test_name = "";
++  string   run_name = "";
++  string   case_folder = "tests/cases/";
+   int      errors = 0;
+   longint  cycle = 0;
+   bit      finished = 0;
+@@ -229,6 +231,20 @@
    int               move_slot = 0;
    longint           fenceable = 0;
  
@@ -347,7 +358,16 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
    // COUNTERS AS THE PORTS SHOW THEM
    longint           count [8];
    longint           events_seen = 0;          // slice move and replay events up to the last cycle
-@@ -377,6 +391,12 @@
+@@ -303,7 +319,7 @@
+ 
+   task automatic load_case(input string name);
+     string path;
+-    path = {"tests/cases/", name, ".hex"};
++    path = {case_folder, name, ".hex"};
+     for (int i = 0; i < MAX_RECORDS; i++)
+       records[i] = '0;
+     $readmemh(path, records);
+@@ -377,6 +393,12 @@
  
      if (latency < LATENCY)
        fail($sformatf("port %0d tag %h answered after %0d cycles, below %0d", port, tag, latency, LATENCY));
@@ -360,7 +380,7 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
      if (out_strict[port][tag]) begin
        strict_count++;
        if (latency > strict_latency_max)
-@@ -508,6 +528,7 @@
+@@ -508,6 +530,7 @@
          count[c] = 0;
        clear_slice_events();
        fenceable = 0;
@@ -368,7 +388,7 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
        clear_key_state();
        seed = SEED_RESET;
        rehash_pool();
-@@ -582,6 +603,7 @@
+@@ -582,6 +605,7 @@
          out_index[p][lk_tag[p]] = key_index[id];
          out_strict[p][lk_tag[p]] = lk_strict;
          out_epoch[p][lk_tag[p]] = table_epoch;
@@ -376,7 +396,7 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
          out_slice[p][lk_tag[p]] = int'(pool_slice[id]);
          slice_flight[p][pool_slice[id]]++;
          outstanding++;
-@@ -605,6 +627,17 @@
+@@ -605,6 +629,17 @@
      if (now == shot_cycle && take[0])
        shot_taken = now;
  
@@ -394,7 +414,7 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
      // THROUGHPUT WINDOW
      if (workload_window > 0) begin
        if (!(lk_valid[0] && lk_valid[1]))
-@@ -641,6 +674,8 @@
+@@ -641,6 +676,8 @@
          if (rec_kind(r) == KIND_INSERT) begin
            count[up_cpl_fail ? C_INSERT_FAILS : C_INSERTS]++;
            count[C_MOVES] += rec_moves(r);
@@ -403,7 +423,7 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
          end else begin
            count[up_cpl_fail ? C_DELETE_FAILS : C_DELETES]++;
          end
-@@ -914,6 +949,8 @@
+@@ -914,6 +951,8 @@
        fail($sformatf("write of %h: pslverr %b after %0d waits", address, error, waits));
      if (waits > APB_CORE_WAITS)
        fail($sformatf("write of %h took %0d access cycles", address, waits));
@@ -412,7 +432,7 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
    endtask
  
    // An access that must end at once with pslverr and read data 0
-@@ -972,6 +1009,14 @@
+@@ -972,6 +1011,14 @@
      for (int c = 0; c < 7; c++)
        if (values[c] !== 32'(count[c]))
          fail($sformatf("%s reads %0d, the ports showed %0d", names[c], values[c], count[c]));
@@ -427,7 +447,7 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
      $display("counters: lookups %0d hits %0d inserts %0d/%0d fail deletes %0d/%0d fail moves %0d replays %0d (bound %0d)",
               count[0], count[1], count[2], count[3], count[4], count[5], count[6], values[C_REPLAYS], fenceable);
      if (monitors_bound) begin
-@@ -1290,9 +1335,11 @@
+@@ -1290,9 +1337,11 @@
      expect_marker(KIND_PHASE);
  
      // One long chain at a time under lookups of its rows from both ports. A chain with a probe
@@ -442,7 +462,7 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
      while (rec_kind(records[up_next]) inside {KIND_INSERT, KIND_DELETE}) begin
        record_t     r;
        logic [31:0] start_count;
-@@ -1316,13 +1363,17 @@
+@@ -1316,13 +1365,17 @@
        repeat (20) @(posedge clk);
        drain();
        if (rec_probe(r) != PROBE_NONE) begin
@@ -466,7 +486,7 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
        end
      end
      reg_read(ADDR_REPLAYS, replays);
-@@ -1948,6 +1999,338 @@
+@@ -1948,6 +2001,338 @@
      check_counters();
    endtask
  
@@ -805,7 +825,7 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
    // Short run for the four-state check, on the register test's case
    task automatic run_xcheck();
      start_run("apb");
-@@ -1991,6 +2374,7 @@
+@@ -1991,6 +2376,7 @@
          out_index[p][t] = '0;
          out_strict[p][t] = 0;
          out_epoch[p][t] = 0;
@@ -813,7 +833,47 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
          out_slice[p][t] = 0;
        end
      for (int i = 0; i < HISTORY; i++)
-@@ -2017,6 +2401,11 @@
+@@ -2001,9 +2387,36 @@
+     if (crc32(112'h0A000001_C0A80164_D431_0050_06_07, SEED_RESET) !== 32'h2897_A1BA ||
+         crc32(112'h0A000001_C0A80164_D431_0050_06_07, 32'h1234_5678) !== 32'h82F8_0068)
+       fail("bench hash disagrees with the worked example of the interface");
+-    if (!$value$plusargs("test=%s", test_name))
+-      test_name = "workload";
+-    $display("run %s: clk period %.3f ns, pclk period %.1f ns", test_name, clk_period, PCLK_PERIOD);
++    if (!$value$plusargs("test=%s", run_name))
++      run_name = "workload";
++    if (!$value$plusargs("cases=%s", case_folder))
++      case_folder = "tests/cases/";
++    $display("run %s: clk period %.3f ns, pclk period %.1f ns, cases from %s", run_name, clk_period, PCLK_PERIOD,
++             case_folder);
++
++    // A run may hold several tests joined by '+', each from its own reset and case file, so that the
++    // ECO revision's tests fit the sign-off's twelve runs beside the base ones.
++    begin
++      string tests [$];
++      int    from;
++      from = 0;
++      for (int i = 0; i <= run_name.len(); i++)
++        if (i == run_name.len() || run_name[i] == "+") begin
++          tests.push_back(run_name.substr(from, i - 1));
++          from = i + 1;
++        end
++      foreach (tests[n]) begin
++        test_name = tests[n];
++        if (tests.size() > 1)
++          $display("test %s (%0d of %0d in run %s)", test_name, n + 1, tests.size(), run_name);
++        run_test();
++      end
++    end
++    test_name = run_name;
++    finish_run();
++  end
++
++  task automatic run_test();
+     case (test_name)
+       "workload":  run_workload();
+       "wrap":      run_wrap();
+@@ -2017,10 +2430,14 @@
        "flood":     run_flood();
        "seed":      run_seed();
        "mixed":     run_mixed();
@@ -825,6 +885,11 @@ Testbench of the ECO revision: diff -u of the changed bench, case generator and 
        "xcheck":    run_xcheck();
        default:     fail({"unknown test ", test_name});
      endcase
+-    finish_run();
+-  end
++  endtask
+ 
+ endmodule
 --- a/tb/tb_monitor_binds.sv
 +++ b/tb/tb_monitor_binds.sv
 @@ -5,6 +5,24 @@

@@ -6,8 +6,9 @@ import sys
 
 # Writes a level's design file for the ECO revision: the patched copy's own design file, with every
 # source, bench and document path that the copy holds pointed into the copy, since the sign-off
-# command reads those paths from the project's root. The bench's data files stay where the bench
-# reads them, in the project, and so do paths outside the copy (the flow's settings).
+# command reads those paths from the project's root. The bench's case files are the copy's own, which
+# its generator wrote for the ECO revision: the sign-off runs the bench from the project's root, so each
+# run is told the copy's case folder (+cases). Paths outside the copy (the flow's settings) stay.
 parser = argparse.ArgumentParser()
 parser.add_argument("--tree", required=True, help="the patched copy of the sources")
 parser.add_argument("design", help="design file, relative to the copy's root")
@@ -30,15 +31,18 @@ def move_list(table, key):
 
 for key in ("files", "inc"):
     move_list(design, key)
-for key in ("files", "inc"):
+for key in ("files", "inc", "data"):
     move_list(design["bench"], key)
+cases = os.path.join(args.tree, "tests", "cases") + "/"
+design["bench"]["plusargs"] = [f"{run} +cases={cases}" for run in design["bench"]["plusargs"]]
 for key in ("spec", "model"):
     if design.get(key):
         design[key] = moved(design[key])
 if design.get("flow"):
     move_list(design["flow"], "sdc")
 
-missing = [path for path in design["files"] + design["bench"]["files"] if not os.path.exists(path)]
+missing = [path for path in design["files"] + design["bench"]["files"] + design["bench"].get("data", [])
+           if not os.path.exists(path)]
 if missing:
     sys.exit(f"FAIL: {source} names files that neither the copy nor the project holds: {missing[:5]}")
 os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
