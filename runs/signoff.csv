@@ -14,6 +14,22 @@ flt_slice,setup_slack_ns,0.015759
 flt_slice,synth_cells,11431
 flt_slice,timed_endpoints,19094
 flt_slice,wire_length_um,264214
+flt_slice_eco,bench_lookup_latency_cycles,9
+flt_slice_eco,bench_lookups_per_kcycle,2000
+flt_slice_eco,bench_move_step_cycles,2
+flt_slice_eco,cell_area_um2,2691.67
+flt_slice_eco,core_area_um2,30990.1
+flt_slice_eco,die_area_um2,32141.3
+flt_slice_eco,eco_cells,153
+flt_slice_eco,excepted_endpoints,0
+flt_slice_eco,exceptions,4
+flt_slice_eco,hold_slack_ns,0.001593
+flt_slice_eco,period_ns,0.943
+flt_slice_eco,power_mw,67.9842
+flt_slice_eco,setup_slack_ns,0.015735
+flt_slice_eco,synth_cells,11501
+flt_slice_eco,timed_endpoints,19094
+flt_slice_eco,wire_length_um,265311
 ijiraq_flt,bench_lookup_latency_cycles,9
 ijiraq_flt,bench_lookups_per_kcycle,2000
 ijiraq_flt,bench_move_step_cycles,2
@@ -30,3 +46,20 @@ ijiraq_flt,setup_slack_ns,-0.001766
 ijiraq_flt,synth_cells,14843
 ijiraq_flt,timed_endpoints,35100
 ijiraq_flt,wire_length_um,1.46777e+06
+ijiraq_flt_eco,bench_lookup_latency_cycles,9
+ijiraq_flt_eco,bench_lookups_per_kcycle,2000
+ijiraq_flt_eco,bench_move_step_cycles,2
+ijiraq_flt_eco,cell_area_um2,6145.64
+ijiraq_flt_eco,core_area_um2,366678
+ijiraq_flt_eco,die_area_um2,370790
+ijiraq_flt_eco,eco_cells,122
+ijiraq_flt_eco,excepted_endpoints,2124
+ijiraq_flt_eco,exceptions,22
+ijiraq_flt_eco,hold_slack_ns,0.005523
+ijiraq_flt_eco,max_delays_ns,10.943
+ijiraq_flt_eco,period_ns,0.943
+ijiraq_flt_eco,power_mw,556.443
+ijiraq_flt_eco,setup_slack_ns,0.0026
+ijiraq_flt_eco,synth_cells,15142
+ijiraq_flt_eco,timed_endpoints,35132
+ijiraq_flt_eco,wire_length_um,1.47367e+06
