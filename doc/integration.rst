@@ -245,11 +245,11 @@ The block has one supply, with the pins VDD and VSS on M9, and takes them from t
    * - top grid, from the bumps
      - 2.5%
      - 2.29% VDD, 1.99% VSS (top-route-14)
-     - to be filled from its run
+     - 2.29% VDD, 1.99% VSS (top-eco-1)
    * - slice, from its pins
      - 0.5%
-     - 0.41% (slice-route-7)
-     - to be filled from its run
+     - 0.41% VDD, 0.37% VSS (slice-route-7)
+     - 0.41% VDD, 0.37% VSS (slice-eco-1)
 
 Revisions
 ---------
