@@ -932,11 +932,38 @@ $(ECO_PATCH): $(OUT)/eco_patch.inputs
 
 $(ROUTED:.odb=.inputs): $(ECO_PATCH) $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(ECO_PATCH) $(BASE_OUT)/6_final.odb $(LAYOUT_COMMON) flow/common/eco.tcl tools/hooks/eco/repair.tcl \
-		$(ECO_SCRIPT))
+		$(ECO_SCRIPT) $(if $(VT_SWAPS),$($(LEVEL)_VT_SWAP_SCRIPT) $($(LEVEL)_ECO_INPUTS) $(VT_SWAPS)))
+
+# THRESHOLD SWAPS
+# A level's ECO stage may swap base cells to their low-threshold twins in place, in a session after its
+# ECO script ($(LEVEL)_VT_SWAP_SCRIPT), from a list that
+# scripts/flat_vt_swaps.tcl writes from the flat timing of the ECO revision built without it
+# (make REVISION=eco LEVEL=ijiraq_flt VT_SWAPS= vt-swaps, which writes $(OUT)/vt_swaps.tcl to be
+# committed as the level's list). VT_SWAPS= builds the ECO revision without the list.
+VT_SWAPS ?= $($(LEVEL)_VT_SWAPS)
+VT_SWAP_MARGIN ?= $($(LEVEL)_VT_SWAP_MARGIN)
+
+.PHONY: vt-swaps
+vt-swaps: $(FLOW_BUILD)/ijiraq_flt/6_final.odb $(FLOW_BUILD)/flt_slice/6_final.odb $(FLAT_SPEF)
+	mkdir -p $(FLAT_OUT)/vt_swaps
+	$(call flat_setup,func,SS) FLAT_SPEF=$(FLAT_SPEF) FLAT_REPORTS=$(FLAT_OUT)/vt_swaps \
+		SWAP_MARGIN=$(VT_SWAP_MARGIN) SWAP_OUT=$(OUT)/vt_swaps.tcl $(OPENROAD) scripts/flat_vt_swaps.tcl \
+		> $(FLAT_OUT)/vt_swaps/vt_swaps.log 2>&1; status=$$?; tail -n 3 $(FLAT_OUT)/vt_swaps/vt_swaps.log; exit $$status
+
+# A list that names a missing cell, or a cell under another master, must stop the swaps.
+.PHONY: vt-swaps-fails
+vt-swaps-fails:
+	mkdir -p $(CHECK_BAD)
+	SWAP_DB=$(BASE_OUT)/6_final.odb SWAP_LIST=$(VT_SWAPS) SWAP_BAD=$(CHECK_BAD) \
+		$(call layout_command,flow/ijiraq_flt/vt_swaps_fails.tcl,vt_swaps_fails) || \
+		{ tail -n 5 $(OUT)/logs/vt_swaps_fails.log; exit 1; }
+	grep '^vt_swaps refused' $(OUT)/logs/vt_swaps_fails.log
 
 $(ROUTED): $(ROUTED:.odb=.inputs)
 	rm -f $@
 	$(call layout_command,$(ECO_SCRIPT),eco)
+	$(if $(VT_SWAPS),FLOW_VT_SWAPS=$(VT_SWAPS) $(call layout_command,$($(LEVEL)_VT_SWAP_SCRIPT),eco_vt_swaps) || \
+		{ rm -f $@; tail -n 5 $(OUT)/logs/eco_vt_swaps.log; exit 1; })
 
 # CELL COUNT
 # Cells added, removed and moved between the base and the ECO revision's final layout. Fill is laid
@@ -966,7 +993,7 @@ endif
 # as rule signoff does. The channel check reads the ECO revision's final top, whose slices
 # keep the base placement.
 ECO_SLICE_CHECKS = eco-cells-fails check-vt check-utilization check-clock scan-shift
-ECO_TOP_CHECKS = eco-cells-fails check-vt check-clock check-channels scan-shift flat-timing
+ECO_TOP_CHECKS = eco-cells-fails vt-swaps-fails check-vt check-clock check-channels scan-shift flat-timing
 
 .PHONY: signoff-eco
 signoff-eco:

@@ -100,3 +100,8 @@ ijiraq_flt_CLOCKS = clk pclk
 ijiraq_flt_ECO_SCRIPT = flow/ijiraq_flt/eco_status.tcl
 ijiraq_flt_ECO_PREFIX = eco_status
 ijiraq_flt_ECO_LIMIT = 200
+# The flat timing's setup paths under 3 ps take low-threshold cells at the top (THRESHOLD SWAPS).
+ijiraq_flt_VT_SWAPS = flow/ijiraq_flt/eco_vt_swaps.tcl
+ijiraq_flt_VT_SWAP_MARGIN = 3.0
+ijiraq_flt_VT_SWAP_SCRIPT = flow/ijiraq_flt/eco_vt.tcl
+ijiraq_flt_ECO_INPUTS = flow/ijiraq_flt/vt_swaps.tcl
