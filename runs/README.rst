@@ -253,34 +253,6 @@ their parasitics (``top_route_9.rst``), so their top slack figures are not compa
      - 0 router markers; DRC not run
      - die 820.4 x 452.0 um
 
-Records
--------
-
-* ``slice_place_1.rst``: first slice placement with the engine.
-* ``slice_route_1.rst``: the slice's first clock tree, routing, GDS and whole sign-off (slice-route-1
-  to slice-route-3).
-* ``top_route_1.rst``: the top's first clock tree, routing and GDS, the floorplan changes for
-  congestion and the clock tree study (top-route-1 and top-route-2).
-* ``top_route_3.rst``: the cell density and gcell findings, the RTL and flow changes that closed the
-  top's detailed route, the top's sign-off runs and flat timing (top-route-3 to top-route-5).
-* ``top_route_9.rst``: the slice views that had no parasitics, the grid over the slices, the ECO
-  stage's hold trim, the scan of the reset synchronizers, what the top misses on corrected views, the
-  hook rebuild and where the ports count from (top-route-8 to top-route-13).
-
-Sign-off excerpts
------------------
-
-``excerpts/ci_signoff.txt`` holds the verdict lines of the sign-off command from a whole ``bash .ci/run``
-on a clean clone of commit 9e05d90 (exit 0): sources and bench at both levels, the top's mutants
-(open, 23 of 30 and 13 of 20 caught), and the early sign-off of both levels. ``excerpts/
-slice_floorplan_check.txt`` holds the floorplan and scan check of the slice's placed DEF from the same run.
-
-``excerpts/slice_route_6_signoff.txt`` and ``excerpts/top_route_13_signoff.txt`` hold the verdict lines of
-the latest whole sign-off at each level; ``excerpts/top_route_13_flat_timing.txt`` holds the top's flat
-timing summary and worst paths with the same constraints. ``excerpts/top_route_7_signoff.txt`` and
-``excerpts/top_route_7_flat_timing.txt`` are those of run top-route-7, on the slice views without
-parasitics.
-
    * - top-route-14 draws
      - a112d78 to ca53061
      - ijiraq_flt
@@ -325,3 +297,112 @@ parasitics.
      - 0 router markers; DRC passes
      - 41,810 cells, die 820.4 x 452.0 um
 
+   * - slice-route-7, clean run 2
+     - 239552f
+     - flt_slice
+     - clean ``make signoff``, SIGNOFF PASS, every own check passed (``eco_1.rst``)
+     - +15.8
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 15,194 cells, 47.2%
+
+   * - top-route-14, clean run 2
+     - 239552f
+     - ijiraq_flt
+     - clean ``make signoff``, SIGNOFF PASS, every own check passed (``eco_1.rst``)
+     - +3.2
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0 router markers; DRC passes
+     - 41,810 cells, die 820.4 x 452.0 um
+
+   * - slice-eco-1
+     - 386512a
+     - flt_slice
+     - ECO on the slice of slice-route-7, whole sign-off, SIGNOFF PASS (second run, ``--record``)
+     - +15.7
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 15,300 cells, 47.2%; 153 added, 47 removed, 0 moved
+
+   * - top-eco-1
+     - 386512a
+     - ijiraq_flt
+     - ECO on the top of top-route-14, whole sign-off, SIGNOFF FAIL on the bench's case files and
+       run count only (mended in d8ff5c1); own flat timing misses setup by under 0.05 ps
+     - +2.6
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 router markers; DRC passes
+     - 41,903 cells; 122 added, 29 removed, 0 moved
+
+   * - release run 1
+     - e070c02
+     - both, both revisions
+     - clean ``make signoff RELEASE=1``: SIGNOFF PASS at all four configurations; every own check passed
+       but the ECO top's flat setup (-0.04 ps) (``eco_1.rst``)
+     - +15.8, +3.2, +15.7, +2.6
+     - 0
+     - +2.0, +5.6, +1.6, +5.5 (FF)
+     - 0
+     - 0
+     - as slice-route-7, top-route-14, slice-eco-1, top-eco-1
+
+   * - top-eco-2 (release run 2)
+     - 8850e24
+     - ijiraq_flt
+     - ECO top with ten threshold swaps, on release run 1's build, whole sign-off ``--release``, SIGNOFF
+       PASS, every own check passed, flat setup +3.1 ps
+     - +3.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 router markers; DRC passes
+     - 41,903 cells; 122 added, 29 removed, 0 moved, 10 resized
+
+Records
+-------
+
+* ``slice_place_1.rst``: first slice placement with the engine.
+* ``slice_route_1.rst``: the slice's first clock tree, routing, GDS and whole sign-off (slice-route-1
+  to slice-route-3).
+* ``top_route_1.rst``: the top's first clock tree, routing and GDS, the floorplan changes for
+  congestion and the clock tree study (top-route-1 and top-route-2).
+* ``top_route_3.rst``: the cell density and gcell findings, the RTL and flow changes that closed the
+  top's detailed route, the top's sign-off runs and flat timing (top-route-3 to top-route-5).
+* ``top_route_9.rst``: the slice views that had no parasitics, the grid over the slices, the ECO
+  stage's hold trim, the scan of the reset synchronizers, what the top misses on corrected views, the
+  hook rebuild and where the ports count from (top-route-8 to top-route-13).
+* ``top_route_14.rst``: the closure of the base revision: the replay counter, the response merges,
+  the table of flow against sign-off, the placement draw study and the clean run of commit 331777b.
+* ``eco_1.rst``: the clean run of commit 239552f, the ECO room on the closed base, the ECO revision's
+  runs (slice-eco-1, top-eco-1, top-eco-2), the hand-off of both revisions, the threshold swaps and
+  release runs 1 and 2.
+
+Sign-off excerpts
+-----------------
+
+``excerpts/ci_signoff.txt`` holds the verdict lines of the sign-off command from a whole ``bash .ci/run``
+on a clean clone of commit 9e05d90 (exit 0): sources and bench at both levels, the top's mutants
+(open, 23 of 30 and 13 of 20 caught), and the early sign-off of both levels. ``excerpts/
+slice_floorplan_check.txt`` holds the floorplan and scan check of the slice's placed DEF from the same run.
+
+``excerpts/slice_route_6_signoff.txt`` and ``excerpts/top_route_13_signoff.txt`` hold the verdict lines of
+the latest whole sign-off at each level; ``excerpts/top_route_13_flat_timing.txt`` holds the top's flat
+timing summary and worst paths with the same constraints. ``excerpts/top_route_7_signoff.txt`` and
+``excerpts/top_route_7_flat_timing.txt`` are those of run top-route-7, on the slice views without
+parasitics.
+
+``excerpts/top_route_14_clean_signoff.txt`` and ``excerpts/top_route_14_clean_top_rerun.txt`` hold the
+clean run of commit 331777b and the top's rerun without the stale pending row.
+``excerpts/clean_239552f_signoff.txt`` holds the verdict lines and own checks of the clean
+``make signoff`` of commit 239552f, ``excerpts/slice_eco_1_signoff.txt`` and
+``excerpts/top_eco_1_signoff.txt`` those of the ECO revision's whole sign-off runs, and
+``excerpts/release_1_signoff.txt`` those of release run 1 (clean ``make signoff RELEASE=1`` of commit
+e070c02) and ``excerpts/release_2_signoff.txt`` those of release run 2 (the ECO top of commit 8850e24).
