@@ -17,19 +17,19 @@ flt_slice,wire_length_um,264214
 flt_slice_eco,bench_lookup_latency_cycles,9
 flt_slice_eco,bench_lookups_per_kcycle,2000
 flt_slice_eco,bench_move_step_cycles,2
-flt_slice_eco,cell_area_um2,2691.67
+flt_slice_eco,cell_area_um2,2693.31
 flt_slice_eco,core_area_um2,30990.1
 flt_slice_eco,die_area_um2,32141.3
-flt_slice_eco,eco_cells,153
+flt_slice_eco,eco_cells,165
 flt_slice_eco,excepted_endpoints,0
 flt_slice_eco,exceptions,4
-flt_slice_eco,hold_slack_ns,0.001593
+flt_slice_eco,hold_slack_ns,0.001743
 flt_slice_eco,period_ns,0.943
-flt_slice_eco,power_mw,67.9842
-flt_slice_eco,setup_slack_ns,0.015735
+flt_slice_eco,power_mw,67.9848
+flt_slice_eco,setup_slack_ns,0.015717
 flt_slice_eco,synth_cells,11501
 flt_slice_eco,timed_endpoints,19094
-flt_slice_eco,wire_length_um,265311
+flt_slice_eco,wire_length_um,265334
 ijiraq_flt,bench_lookup_latency_cycles,9
 ijiraq_flt,bench_lookups_per_kcycle,2000
 ijiraq_flt,bench_move_step_cycles,2
@@ -52,7 +52,7 @@ ijiraq_flt_eco,bench_move_step_cycles,2
 ijiraq_flt_eco,cell_area_um2,6145.64
 ijiraq_flt_eco,core_area_um2,366678
 ijiraq_flt_eco,die_area_um2,370790
-ijiraq_flt_eco,eco_cells,122
+ijiraq_flt_eco,eco_cells,116
 ijiraq_flt_eco,excepted_endpoints,2124
 ijiraq_flt_eco,exceptions,22
 ijiraq_flt_eco,hold_slack_ns,0.005523
@@ -60,6 +60,6 @@ ijiraq_flt_eco,max_delays_ns,10.943
 ijiraq_flt_eco,period_ns,0.943
 ijiraq_flt_eco,power_mw,556.443
 ijiraq_flt_eco,setup_slack_ns,0.0026
-ijiraq_flt_eco,synth_cells,15142
+ijiraq_flt_eco,synth_cells,14806
 ijiraq_flt_eco,timed_endpoints,35132
 ijiraq_flt_eco,wire_length_um,1.47367e+06
