@@ -419,7 +419,7 @@ class Simulation:
             cell, inputs, outputs = gates[name]
             self.order.append((name, cell, inputs, outputs))
             for _, net in outputs:
-                for load in {name for name, _ in netlist.loads.get(net, [])}:
+                for load in dict.fromkeys(name for name, _ in netlist.loads.get(net, [])):
                     if load in waiting:
                         waiting[load] -= 1
                         if waiting[load] == 0:
