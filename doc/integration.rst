@@ -45,7 +45,8 @@ its branch to the block must therefore come out of the port budgets.
 The mean insertion delay from each clock pin to the port registers is given below, in both modes. The
 base figures come from run top-route-14, both from its whole sign-off in the clean ``make signoff`` of
 commit 239552f and from the hand-off constraints written on its layout, which agree. The ECO figures
-come from the hand-off constraints written on the ECO revision's layout (run top-eco-1). Shift gives the same figures, since the clock gates pass the clock
+come from the whole sign-off of the ECO revision's layout in release run 4 (run top-eco-4) and from the
+hand-off constraints written on it, which agree. Shift gives the same figures, since the clock gates pass the clock
 there too.
 
 .. list-table::
@@ -68,9 +69,9 @@ there too.
      - 69.6 ps
    * - ``clk``
      - ECO
-     - 792.1 ps
-     - 598.0 ps
-     - 487.6 ps
+     - 792.2 ps
+     - 598.1 ps
+     - 487.7 ps
    * - ``pclk``
      - ECO
      - 122.1 ps
@@ -78,11 +79,11 @@ there too.
      - 69.6 ps
 
 The ECO revision keeps the clock tree. Its eight new flops join existing leaves, and its figures lie
-within 0.2 ps of the base ones.
+within 0.3 ps of the base ones.
 
 Inside each slice the mean arrival at the registers is 204.6 ps at SS, 150.5 ps at TT and 120.6 ps at FF
 from the slice's ``clk`` pin (run slice-route-7, the layout of slice-route-3), and 204.7 ps, 150.6 ps
-and 120.6 ps in the ECO revision (run slice-eco-1). The slice's timing views
+and 120.6 ps in the ECO revision (run slice-eco-2, release run 4). The slice's timing views
 carry it as their clock tree path.
 
 Port budgets
@@ -245,11 +246,11 @@ The block has one supply, with the pins VDD and VSS on M9, and takes them from t
    * - top grid, from the bumps
      - 2.5%
      - 2.29% VDD, 1.99% VSS (top-route-14)
-     - 2.29% VDD, 1.99% VSS (top-eco-1)
+     - 2.29% VDD, 1.99% VSS (top-eco-4)
    * - slice, from its pins
      - 0.5%
      - 0.41% VDD, 0.37% VSS (slice-route-7)
-     - 0.41% VDD, 0.37% VSS (slice-eco-1)
+     - 0.41% VDD, 0.37% VSS (slice-eco-2)
 
 Revisions
 ---------
@@ -266,8 +267,9 @@ clock tree, macros, pins and existing placement stay as they are.
 
 The slice of the ECO revision is a new partition with its own GDS, netlist and views, placed eight times
 as before. The top of each revision must be used with the slice of the same revision. The ECO slice adds
-153 cells and removes 47 of the base slice's, and the ECO top adds 122 and removes 29; neither moves a
-cell of the base (runs slice-eco-1 and top-eco-1, the project's cell count against the base DEF).
+165 cells and removes 47 of the base slice's, and the ECO top adds 118 and removes 29 and swaps ten
+of its cells to their low-threshold twins in place; neither moves a cell of the base (runs slice-eco-2
+and top-eco-4 of release run 4, the project's cell count against the base DEF).
 
 Hand-off views
 --------------
@@ -323,18 +325,16 @@ them is an estimate at SS and FF.
 What was run
 ------------
 
-``make handoff`` at commit 386512a wrote every view of both revisions in 23 minutes, after make had
-brought the databases up to date: the base revision from runs slice-route-7 and top-route-14, which the
-clean ``make signoff`` of commit 239552f signed off at both levels, and the ECO revision from runs
-slice-eco-1 and top-eco-1. The checks below were made on these views.
+``make handoff`` at commit 967c386, release 1.0, wrote every view of both revisions from the build of
+release run 4 (04:58 to 05:25 UTC, with three threads beside the run's last sign-off; the manifests were
+written again after it), after make had found the databases up to date: the base revision from
+runs slice-route-7 and top-route-14 and the ECO revision from runs slice-eco-2 and top-eco-4, which
+release run 4 signed off at all four configurations. The checks below were made on these views.
 
-* The slice's SPEF files of both revisions are the same, line for line apart from the date, as the
-  parasitics of the slice's whole sign-off (the clean run's, and the ECO slice's run). The top's were
-  not compared in this run, since the sign-off keeps no copy of the top's parasitics after the run. On
-  the base top of run top-route-14 the same extraction script wrote the sign-off's SPEF byte for byte
-  below its header (``runs/top_route_14.rst``).
+* The SPEF files of both levels and both revisions are the same, line for line apart from the date,
+  as the parasitics that the sign-off extracted in release run 4 for each corner.
 * The insertion delays that the SDC files state equal the mean arrivals of the sign-off's clock check in
-  the clean run, at every corner, to 0.1 ps.
+  release run 4, at every corner, to 0.1 ps.
 * The comparison of all twelve SDC files with the sign-off's reading, and the refusals of a SPEF without a
   port's net and of a manifest with a missing, empty or unlisted file, were made on the views of runs
   slice-route-6 and top-route-13 and not repeated.
@@ -342,7 +342,7 @@ slice-eco-1 and top-eco-1. The checks below were made on these views.
 These were not run:
 
 * No check compares the top's timing models and abstract with its layout, and the sign-off reads neither.
-  The slice's views are compared with the layout only through the flat timing of the top (the clean
-  run of commit 239552f for the base, run top-eco-1 for the ECO revision).
+  The slice's views are compared with the layout only through the flat timing of the top (release
+  run 4, for both revisions).
 * The slice's views were written by the layout flow on its own extraction, not on the sign-off's.
 * No chip-level tool has read these views.

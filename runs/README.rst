@@ -366,6 +366,31 @@ their parasitics (``top_route_9.rst``), so their top slack figures are not compa
      - 0 router markers; DRC passes
      - 41,903 cells; 122 added, 29 removed, 0 moved, 10 resized
 
+   * - release run 3: slice-eco-2, top-eco-3
+     - c5f2802
+     - both, both revisions
+     - clean ``make signoff RELEASE=1`` on the present build machine: SIGNOFF PASS on the base slice and
+       top; the ECO stages gave new layouts (slice 165 cells added, top 116), and both ECO sign-offs
+       failed only their record of these figures (``eco_1.rst``); every own check passed
+     - +15.8, +3.2, +15.7, +3.1
+     - 0
+     - +2.0, +5.6, +1.7, +5.7 (FF)
+     - 0
+     - 0
+     - base as slice-route-7 and top-route-14; ECO 15,312 and 41,897 cells
+
+   * - release run 4
+     - 967c386
+     - both, both revisions
+     - clean ``make signoff RELEASE=1``, the run of release 1.0: SIGNOFF PASS at all four
+       configurations, every own check passed; ECO top run top-eco-4 (118 cells added)
+     - +15.8, +3.2, +15.7, +3.0
+     - 0
+     - +2.0, +5.6, +1.7, +5.9 (FF)
+     - 0
+     - 0
+     - base as slice-route-7 and top-route-14; ECO 15,312 and 41,899 cells
+
 Records
 -------
 
@@ -383,7 +408,7 @@ Records
   the table of flow against sign-off, the placement draw study and the clean run of commit 331777b.
 * ``eco_1.rst``: the clean run of commit 239552f, the ECO room on the closed base, the ECO revision's
   runs (slice-eco-1, top-eco-1, top-eco-2), the hand-off of both revisions, the threshold swaps and
-  release runs 1 and 2.
+  release runs 1 to 4.
 
 Sign-off excerpts
 -----------------
@@ -406,3 +431,7 @@ clean run of commit 331777b and the top's rerun without the stale pending row.
 ``excerpts/top_eco_1_signoff.txt`` those of the ECO revision's whole sign-off runs, and
 ``excerpts/release_1_signoff.txt`` those of release run 1 (clean ``make signoff RELEASE=1`` of commit
 e070c02) and ``excerpts/release_2_signoff.txt`` those of release run 2 (the ECO top of commit 8850e24).
+``excerpts/release_3_signoff.txt`` holds those of release run 3 (clean ``make signoff RELEASE=1`` of
+commit c5f2802) and of the runs that renewed the ECO revision's recorded figures after it, and
+``excerpts/release_4_signoff.txt`` those of release run 4 (clean ``make signoff RELEASE=1`` of commit
+967c386), the run of release 1.0.

@@ -187,4 +187,85 @@ their files are unchanged from e070c02.
   flat timing func setup +3.1 ps at SS, hold +24.6 ps at SS and +5.5 ps at FF, shift hold +37.5 ps at SS
   and +9.7 ps at FF.
 
-A whole ``make signoff`` of a commit with the swaps from a clean checkout has not been run.
+Release run 3 (slice-eco-2, top-eco-3)
+--------------------------------------
+
+``make signoff THREADS=12 RELEASE=1`` on a clean clone of commit c5f2802 (build folder empty,
+``signoff/pending`` empty), on the build machine that replaced the one of release runs 1 and 2
+(00:25 to 02:43 UTC, 2 h 18 min, exit 2; excerpt: ``excerpts/release_3_signoff.txt``).
+
+* The base revision came out as before, figure for figure: SIGNOFF PASS on ``flt_slice`` (29 checks;
+  setup +15.8 ps, hold +2.0 ps) and ``ijiraq_flt`` (30; +3.2 ps, +5.6 ps), and every own check of the
+  base passed, flat setup +0.8 ps.
+* The ECO slice's stage gave another layout from the same base database: 165 cells added in place of
+  153 (47 removed, none moved or resized), setup +15.7 ps and hold +1.7 ps. The ECO top's synthesis
+  reads the ECO slice's views, so it changed too (14,806 cells in place of 15,142), and its stage
+  added 116 cells (29 removed, none moved, the ten threshold swaps applied), setup +3.1 ps and hold
+  +5.7 ps. Why is told under "Repeatable patch" below.
+* Both ECO sign-offs failed only the ``record`` check, on these figures (eco_cells 165 against 153,
+  116 against 122, and the top's synth_cells), and the ECO top's ``levels`` check on the ECO slice's
+  verdict; every other check passed (29 each). Every own check of the ECO revision passed: ECO cell
+  counts with their failing cases, both bad swap lists refused, SLVT 0%, slice utilization 47.2%,
+  clock skew 43.1 ps (slice) and 42.6 ps (top), channels, all chains shifted (8 in the slice, 80 at
+  the top with 38,944 flops), flat timing func setup +3.1 ps at SS, hold +24.8 ps at SS and +5.7 ps at
+  FF, shift hold +37.8 ps at SS and +9.7 ps at FF.
+
+On the same build, ``signoff run signoff/flt_slice_eco.toml -j 12 --record`` (SIGNOFF PASS, 29
+checks) wrote the ECO slice's figures to ``runs/signoff.csv``, and ``signoff run
+signoff/ijiraq_flt_eco.toml -j 12 --only size,frozen,goals --record`` the ECO top's synth_cells and
+eco_cells (commit 967c386). The ECO top's other figures lay within the record's 2%.
+
+Release run 4
+-------------
+
+``make signoff THREADS=12 RELEASE=1`` on a clean clone of commit 967c386 (build folder empty,
+``signoff/pending`` empty; 02:57 to 05:28 UTC, 2 h 31 min, exit 0; excerpt:
+``excerpts/release_4_signoff.txt``). This is the run of release 1.0.
+
+* SIGNOFF PASS with ``--release`` on ``flt_slice`` (29 checks), ``ijiraq_flt`` (30), ``flt_slice_eco``
+  (30) and ``ijiraq_flt_eco`` (31), the record check included.
+* The base revision and the ECO slice equal release run 3's, DEF for DEF (SHA-256): slice-route-7,
+  top-route-14 and slice-eco-2. The ECO top's patch differed (see below) and its stage added 118
+  cells, 29 removed, none moved, 10 resized (run top-eco-4): setup +3.0 ps at SS, hold +5.9 ps at FF,
+  IR drop 2.29% VDD and 1.99% VSS, port registers within 20.1 ps of their mean arrival, 1,017,190
+  stock-rule markers not judged, mutants 29 of 30 and 18 of 20.
+* Every own check of both revisions passed, each failing case failing. Base: flat setup +0.8 ps, hold
+  +24.7 ps at SS and +5.6 ps at FF, shift hold +39.1 ps and +9.7 ps, skew 42.8 ps, 80 chains of 38,936
+  flops. ECO: cell counts 165 and 118, both bad swap lists refused, SLVT 0%, slice utilization 47.2%,
+  skew 43.1 ps (slice) and 42.3 ps (top), channels, 8 and 80 chains shifted (38,944 flops at the top),
+  flat func setup +2.9 ps at SS, hold +24.9 ps at SS and +5.9 ps at FF, shift hold +37.4 ps and +9.7 ps.
+
+Afterwards ``signoff run signoff/ijiraq_flt_eco.toml -j 12 --only size,frozen,goals --record`` on the
+same build wrote the ECO top's eco_cells, 118, in place of 116 (release run 4 had passed the record
+check at 118 against 116, within its 2%).
+
+``make handoff THREADS=3`` on the same clone and build (04:58 to 05:25 UTC, beside the run's last
+sign-off, and again after it for the manifests) wrote every view of both revisions. Each SPEF file
+equals the sign-off's parasitics of its level and corner line for line below the date, in both
+revisions, and the mean clock arrivals that the SDC files state equal the sign-off's clock check:
+top ``clk`` 791.9, 597.9 and 487.5 ps (base) and 792.2, 598.1 and 487.7 ps (ECO) at SS, TT and FF,
+``pclk`` 122.1, 88.5 and 69.6 ps in both, slice ``clk`` 204.6, 150.5 and 120.6 ps (base) and 204.7,
+150.6 and 120.6 ps (ECO). The manifests name SIGNOFF PASS for each level's DEF.
+
+Repeatable patch
+----------------
+
+Release run 4 built the ECO top from the same synthesized netlist as release run 3 (the same file),
+yet its patch differed and its stage added 118 cells in place of 116. Two patch files, one
+rectification order: rounds 6 to 8 took the same three base nets in another order. The patch script
+(``scripts/eco_patch.py``) ordered the gates of its simulation by iterating a Python set of cell
+names, so the order, and with it which of several equal rectifications came first, followed the
+string hash seed that Python draws for each run. Run by hand on release run 4's inputs under seeds
+1, 2 and 3, the script wrote two different top patches and, for the slice, two different patches
+(seed 3 differed). Every patch was proved equal to the new netlist at all ends; only the cells and
+their count differ.
+
+Commit df942b3 takes the loads in the netlist's order instead. Under seeds 1, 2 and 3 it writes one
+slice patch and one top patch, and these equal release run 4's byte for byte. On release run 3's
+build, brought to df942b3, ``make REVISION=eco LEVEL=flt_slice gds eco-design eco-cells`` and ``make
+REVISION=eco LEVEL=ijiraq_flt abstract gds eco-design eco-cells`` (04:50 to 04:56 UTC) rebuilt the ECO
+revision: 165 and 118 cells added, and the final DEF, GDS and netlist of both levels and the slice's
+SS view equal release run 4's (SHA-256). The sign-off command was not run on that build again.
+
+The earlier machine's ECO layouts (153 and 122 cells) fit the same cause, but their patch files were
+not kept, so that was not shown.

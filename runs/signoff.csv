@@ -52,7 +52,7 @@ ijiraq_flt_eco,bench_move_step_cycles,2
 ijiraq_flt_eco,cell_area_um2,6145.64
 ijiraq_flt_eco,core_area_um2,366678
 ijiraq_flt_eco,die_area_um2,370790
-ijiraq_flt_eco,eco_cells,116
+ijiraq_flt_eco,eco_cells,118
 ijiraq_flt_eco,excepted_endpoints,2124
 ijiraq_flt_eco,exceptions,22
 ijiraq_flt_eco,hold_slack_ns,0.005523
