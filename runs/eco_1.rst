@@ -266,6 +266,8 @@ build, brought to df942b3, ``make REVISION=eco LEVEL=flt_slice gds eco-design ec
 REVISION=eco LEVEL=ijiraq_flt abstract gds eco-design eco-cells`` (04:50 to 04:56 UTC) rebuilt the ECO
 revision: 165 and 118 cells added, and the final DEF, GDS and netlist of both levels and the slice's
 SS view equal release run 4's (SHA-256). The sign-off command was not run on that build again.
+Release run 4's own build, brought to df942b3 for the ECO picture, ran the patch script again
+(05:42 UTC): both patches and both ECO DEFs stayed byte for byte as they were.
 
 The earlier machine's ECO layouts (153 and 122 cells) fit the same cause, but their patch files were
 not kept, so that was not shown.
