@@ -8,7 +8,7 @@ proc repair_on_routes {rules rounds setup_margin hold_margin {slew_margin ""}} {
   if {$setup_margin ne ""} {
     lappend options -setup_margin $setup_margin
   }
-  lappend options -hold_margin $hold_margin
+  lappend options -hold_margin $hold_margin -hold_args [list -hold_missed_only]
   if {$slew_margin ne ""} {
     lappend options -design_args [list -slew_margin $slew_margin]
   }
