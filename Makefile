@@ -154,7 +154,7 @@ $(OUT)/4_place.odb: $(OUT)/4_place.inputs
 	$(call layout_command,flow/$(LEVEL)/place.tcl,4_place)
 
 $(OUT)/5_cts.inputs: $(OUT)/4_place.odb FORCE
-	$(call stamp,$(OUT)/4_place.odb $(LAYOUT_COMMON) flow/$(LEVEL)/cts.tcl)
+	$(call stamp,$(OUT)/4_place.odb $(LAYOUT_COMMON) flow/$(LEVEL)/cts.tcl flow/common/scan_order.tcl)
 
 $(OUT)/5_grt.inputs: $(OUT)/5_cts.odb FORCE
 	$(call stamp,$(OUT)/5_cts.odb $(LAYOUT_COMMON) flow/$(LEVEL)/grt.tcl)

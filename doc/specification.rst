@@ -445,6 +445,22 @@ bank address and write data about 320, compare registers about 260, engine about
 places on its chains. The top has about 6,500 flops, most of them the 4,096 bits of the response FIFOs,
 against 11,200 places on chains 64 to 79.
 
+The chains are stitched by location after the first global placement, so that the incremental
+placement sees the scan wires. Once the clock tree is built they are cut again along the tree:
+
+* The flops are listed in the tree's order. Flops of one leaf net follow one another, nearest first,
+  then the leaves of one tree buffer or clock gate, and so on up to the root. Siblings follow one
+  another by distance, nearest first.
+* The list is cut into equal segments, one a chain, which go to the chains in the order of their ports
+  along the edge. The flop nearest a chain's ``scan_in`` port comes first, and the flop nearest its
+  ``scan_out`` port that is no synchronizer's first stage comes last, because the ports' paths are
+  timed in the functional mode too.
+
+Most scan paths then start and end on one leaf, where the clock paths of the two flops part only at
+the leaf buffer, and a path that leaves a leaf mostly stays behind the same gate. Stitched by location
+across leaves and gates, the chains of release 1.0 carried 868 hold buffers in each slice and 4,721 at
+the top on paths that end only at scan pins.
+
 Floorplan
 ---------
 

@@ -1,6 +1,8 @@
 set hold_corner 1
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/common/scan_order.tcl
 
 load_stage 4_place
 
@@ -114,7 +116,16 @@ set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 5
+
+# SCAN ORDER
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chains $chain
+}
+order_chains_by_tree clk $chains
+estimate_parasitics -placement
+source tools/hooks/hold_repair.tcl
+repair_timing -setup -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -13,7 +13,8 @@ global_route -congestion_report_file $reports/5_grt_congestion.rpt -congestion_i
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -hold -hold_margin 5
+source tools/hooks/hold_repair.tcl
+repair_timing -setup -hold -hold_margin 5 {*}$hold_repair_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_after.rpt

@@ -56,7 +56,7 @@ set scan_flop_twin {SDFHx%s_ASAP7_75t_%s}
 set scan_async_pattern {^DFFASRHQNx1_ASAP7_75t_[RL]$} ;# reset synchronizers, scanned through a multiplexer
 set scan_mux_cell AO22x1_ASAP7_75t_R
 set scan_inverter_cell INVx1_ASAP7_75t_R
-set sync_first_stages {*_sync.meta* *_sync.sync_stage?0?*}
+set sync_first_stages {*_sync.meta* *_sync.sync_stage?0?* *_sync.sync_stage??0*}
 
 # PLACEMENT
 set place_density 0.60

@@ -1,6 +1,8 @@
 set hold_corner 1
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/common/scan_order.tcl
 
 load_stage 4_place
 source flow/ijiraq_flt/strip_nets.tcl
@@ -24,7 +26,20 @@ set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 5
+
+# SCAN ORDER
+# The core chains are cut again along the clk tree and the APB chain along the pclk tree.
+set core_chains {}
+for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {incr chain} {
+  if {$chain != $apb_chain} {
+    lappend core_chains $chain
+  }
+}
+order_chains_by_tree clk $core_chains
+order_chains_by_tree pclk [list $apb_chain]
+estimate_parasitics -placement
+source tools/hooks/hold_repair.tcl
+repair_timing -setup -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

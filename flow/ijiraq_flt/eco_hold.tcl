@@ -19,12 +19,15 @@ set reports $flow_out/reports
 report_worst_slack -min -digits 1 > $reports/5_eco_hold_before.rpt
 
 # HOLD
-# Buffers go in only where hold misses its margin. The session has no slow corner, so each
-# insertion is small and the sign-off's setup check at SS decides on it.
-set hold_margin 3.0
+# Buffers go in only where hold misses its margin, and only at the ends that miss it (the layout
+# tool's hook): with the ends that meet it narrowly padded as well, four ends under the margin took
+# 6,914 buffers in run top-hold-3. The session has no slow corner, so each insertion is small and
+# the sign-off's setup check at SS decides on it.
+set hold_margin 4.0
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+  source tools/hooks/hold_repair.tcl
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

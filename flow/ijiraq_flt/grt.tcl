@@ -28,7 +28,8 @@ estimate_parasitics -global_routing
 source tools/hooks/tree_repair.tcl
 even_out_clock_tree
 repair_design
-repair_timing -setup -hold -hold_margin 5
+source tools/hooks/hold_repair.tcl
+repair_timing -setup -hold -hold_margin 5 {*}$hold_repair_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_after.rpt
