@@ -38,6 +38,10 @@ set strip_outputs [get_ports {lk_credit rsp_valid rsp_port rsp_hit rsp_index* rs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $strip_delay $strip_inputs
-set_input_delay {*}$outside -min 0 $strip_inputs
+# The nearest hop delivered its data at least 81 ps after that mean at FF, in release 1.0's top on
+# global routes. Half of it is the hop's minimum input delay, so the slice pads no strip input for
+# hold, and the top's timing through the slice's views holds every hop to it.
+set strip_min_delay 40
+set_input_delay {*}$outside -min $strip_min_delay $strip_inputs
 set_output_delay {*}$outside -max $strip_delay $strip_outputs
 set_output_delay {*}$outside -min 0 $strip_outputs

@@ -25,7 +25,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # STRIP INTERFACE
-# The strip keeps the same 70% share of the 10 ns shift period as in the functional mode.
+# The strip keeps the same 70% share of the 10 ns shift period as in the functional mode, and the
+# same minimum input delay.
 set strip_delay [expr {0.70 * 10000}]
 set strip_inputs [get_ports {lk0_in_* lk1_in_* up_in_* rsp_credit* clear rst_sync_n}]
 set strip_outputs [get_ports {lk_credit rsp_valid rsp_port rsp_hit rsp_index* rsp_tag* up_done up_fail table_ready idle ev_move ev_replay}]
@@ -33,6 +34,6 @@ set strip_outputs [get_ports {lk_credit rsp_valid rsp_port rsp_hit rsp_index* rs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $strip_delay $strip_inputs
-set_input_delay {*}$outside -min 0 $strip_inputs
+set_input_delay {*}$outside -min 40 $strip_inputs
 set_output_delay {*}$outside -max $strip_delay $strip_outputs
 set_output_delay {*}$outside -min 0 $strip_outputs

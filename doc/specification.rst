@@ -617,6 +617,15 @@ the mean clock arrival at its registers. The estimate made before synthesis for 
 with LVT repeaters was about +125 ps of slack. That estimate predates the 660 ps split, so the first top
 placement must confirm it.
 
+The hop also has a least delay. In release 1.0's top on global routes, the earliest data reached a slice
+input pin 192 ps after the slice's clock pin at FF, which is 81 ps after the mean clock arrival at the
+slice's registers (111 ps behind its clock pin). We take half of that as the minimum input delay of the
+strip inputs (40 ps), so that the slice pads none of them for hold. With a minimum of 0 the slice of
+run slice-hold-4 took 577 hold buffers on paths to flop data pins, nearly all behind strip inputs. The
+top holds each hop to the requirement at its pin that the slice's views state, which carry a margin
+for what the model leaves out (Ijiraq-FLT integration notes, Slice timing views), and flat timing
+checks the same hops from register to register at SS and FF.
+
 Bank read to compare
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -33,9 +33,16 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer for test mode to bypass, so its test_mode port drives nothing"
 
-# Every data port is one hop of the top's strip, which keeps 70% of the period.
+# Every data port is one hop of the top's strip, which keeps 70% of the period. A strip input arrives
+# no sooner than 40 ps after the mean clock arrival at the slice's registers (the specification,
+# Hub-to-slice hop).
 [[timing.port]]
-name = ["lk0_in_*", "lk1_in_*", "up_in_*", "rsp_credit", "clear", "rst_sync_n", "scan_in", "scan_en", "test_mode"]
+name = ["lk0_in_*", "lk1_in_*", "up_in_*", "rsp_credit", "clear", "rst_sync_n"]
+modes = ["func"]
+input_ns = [0.040, 0.660]
+
+[[timing.port]]
+name = ["scan_in", "scan_en", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.660]
 
@@ -46,7 +53,12 @@ modes = ["func"]
 output_ns = [0.0, 0.660]
 
 [[timing.port]]
-name = ["lk0_in_*", "lk1_in_*", "up_in_*", "rsp_credit", "clear", "rst_sync_n", "scan_in", "scan_en", "test_mode"]
+name = ["lk0_in_*", "lk1_in_*", "up_in_*", "rsp_credit", "clear", "rst_sync_n"]
+modes = ["shift"]
+input_ns = [0.040, 7.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_en", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 7.0]
 

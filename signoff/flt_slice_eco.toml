@@ -58,7 +58,12 @@ reason = "the slice has no reset synchronizer for test mode to bypass, so its te
 
 # Every data port is one hop of the top's strip, which keeps 70% of the period.
 [[timing.port]]
-name = ["lk0_in_*", "lk1_in_*", "up_in_*", "rsp_credit", "clear", "rst_sync_n", "scan_in", "scan_en", "test_mode"]
+name = ["lk0_in_*", "lk1_in_*", "up_in_*", "rsp_credit", "clear", "rst_sync_n"]
+modes = ["func"]
+input_ns = [0.040, 0.660]
+
+[[timing.port]]
+name = ["scan_in", "scan_en", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.660]
 
@@ -69,7 +74,12 @@ modes = ["func"]
 output_ns = [0.0, 0.660]
 
 [[timing.port]]
-name = ["lk0_in_*", "lk1_in_*", "up_in_*", "rsp_credit", "clear", "rst_sync_n", "scan_in", "scan_en", "test_mode"]
+name = ["lk0_in_*", "lk1_in_*", "up_in_*", "rsp_credit", "clear", "rst_sync_n"]
+modes = ["shift"]
+input_ns = [0.040, 7.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_en", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 7.0]
 
