@@ -502,6 +502,51 @@ flat-timing-fails: $(FLOW_BUILD)/ijiraq_flt/6_final.odb $(FLOW_BUILD)/flt_slice/
 	grep -q '^FAIL: 1 drivers have loads but no parasitics' $(FLAT_BAD)/flat_timing.log
 	@echo 'flat_spef and flat_timing failed the missing net and the wrong units, as they must'
 
+# BOUNDARY TIMING
+# The worst path through every pin of u_slice0 and u_slice3, at the top with the slice's views and in the
+# flat netlists, setup at SS and hold at FF, and a table of the two. BOUNDARY_VIEWS may name another set
+# of slice views.
+BOUNDARY_OUT = $(FLOW_BUILD)/boundary_timing
+BOUNDARY_VIEWS ?= $(FLOW_BUILD)/flt_slice/views
+# The four sessions run side by side, one thread each.
+BOUNDARY_OPENROAD = openroad -threads 1 -exit -no_init -no_splash
+boundary_checks_SS = setup
+boundary_checks_FF = hold
+boundary_setup = FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" FLOW_LIBS="$(flat_libs_$(2))" \
+	BOUNDARY_TIMING=$(1) BOUNDARY_CORNER=$(2) BOUNDARY_CHECKS=$(boundary_checks_$(2)) \
+	BOUNDARY_INSTANCES="u_slice0 u_slice3" BOUNDARY_REPORTS=$(BOUNDARY_OUT) \
+	BOUNDARY_TOP_NETLIST=$(FLOW_BUILD)/ijiraq_flt/6_final.v
+boundary_view = $(call boundary_setup,view,$(1)) BOUNDARY_VIEW_LEF=$(BOUNDARY_VIEWS)/flt_slice.lef \
+	BOUNDARY_VIEW_LIB=$(BOUNDARY_VIEWS)/flt_slice_$(1).lib BOUNDARY_SPEF=$(FLOW_BUILD)/ijiraq_flt/6_final.spef \
+	$(BOUNDARY_OPENROAD) scripts/boundary_timing.tcl > $(BOUNDARY_OUT)/boundary_view_$(1).log 2>&1
+boundary_flat = $(call boundary_setup,flat,$(1)) BOUNDARY_SLICE_NETLIST=$(FLOW_BUILD)/flt_slice/6_final.v \
+	BOUNDARY_SPEF=$(FLAT_SPEF) $(BOUNDARY_OPENROAD) scripts/boundary_timing.tcl > $(BOUNDARY_OUT)/boundary_flat_$(1).log 2>&1
+boundary_table = python3 scripts/boundary_table.py --out $(2) \
+	--setup $(BOUNDARY_OUT)/boundary_view_SS_setup.rpt $(1) \
+	--hold $(BOUNDARY_OUT)/boundary_view_FF_hold.rpt $(BOUNDARY_OUT)/boundary_flat_FF_hold.rpt
+
+.PHONY: boundary-timing boundary-timing-fails
+boundary-timing: $(FLOW_BUILD)/ijiraq_flt/6_final.odb $(FLOW_BUILD)/ijiraq_flt/6_final.spef $(FLAT_SPEF)
+	mkdir -p $(BOUNDARY_OUT)
+	rm -f $(BOUNDARY_OUT)/*.rpt
+	$(call boundary_view,SS) & $(call boundary_flat,SS) & $(call boundary_view,FF) & $(call boundary_flat,FF) & wait
+	$(call boundary_table,$(BOUNDARY_OUT)/boundary_flat_SS_setup.rpt,$(BOUNDARY_OUT)/boundary_table.rst)
+
+# A flat report cut short, and one without the line of u_slice3/lk0_in_key[61], must fail the table.
+BOUNDARY_BAD = $(BOUNDARY_OUT)/bad_case
+boundary-timing-fails:
+	mkdir -p $(BOUNDARY_BAD)
+	python3 tests/cases/boundary_report_cut.py --cut $(BOUNDARY_OUT)/boundary_flat_SS_setup.rpt $(BOUNDARY_BAD)/cut.rpt
+	if $(call boundary_table,$(BOUNDARY_BAD)/cut.rpt,$(BOUNDARY_BAD)/table.rst) > $(BOUNDARY_BAD)/cut.log; then \
+		echo 'boundary_table passed a report cut short'; exit 1; fi
+	grep -q '^FAIL: .*no end line' $(BOUNDARY_BAD)/cut.log
+	python3 tests/cases/boundary_report_cut.py --drop 'u_slice3/lk0_in_key[61]' \
+		$(BOUNDARY_OUT)/boundary_flat_SS_setup.rpt $(BOUNDARY_BAD)/dropped.rpt
+	if $(call boundary_table,$(BOUNDARY_BAD)/dropped.rpt,$(BOUNDARY_BAD)/table.rst) > $(BOUNDARY_BAD)/dropped.log; then \
+		echo 'boundary_table passed a pin missing from the flat run'; exit 1; fi
+	grep -q '^FAIL: 1 pins are in' $(BOUNDARY_BAD)/dropped.log
+	@echo 'boundary_table failed the report cut short and the missing pin, as it must'
+
 # SIMULATION
 # Every run of the level's bench, on the RTL with the macros' models; a run passes on exit status
 # 0 with BENCH PASS as its last line.

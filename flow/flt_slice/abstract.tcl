@@ -41,13 +41,12 @@ if {$clock_tree_built} {
 }
 
 # PARASITICS
-# The extraction must reach the timer (the layout tool's hook). Without that the views were written
-# with the pins' load alone, and the slice's clock insertion read 175 ps at SS where its routed wires
-# give 265 ps (run top-route-8).
+# A routed slice is timed on the open extractor's SPEF, which the sign-off, the flat timing and the
+# hand-off read too. The layout tool's own extraction read paths into the slice 2.4 ps more kindly
+# than flat timing (release 1.0). A placed slice is timed on wires estimated from its placement.
 source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
-source tools/hooks/extraction.tcl
-if {[layout_is_routed]} {
-  extract_for_timer $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+if {$::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
 } else {
   estimate_parasitics -placement
 }
@@ -56,6 +55,6 @@ if {[layout_is_routed]} {
 if {$::env(ABSTRACT_LEF)} {
   write_abstract_lef -bloat_occupied_layers $views/flt_slice.lef
 }
-write_timing_model -library_name flt_slice_$corner -cell_name flt_slice $views/flt_slice_$corner.lib
+write_timing_model -library_name flt_slice_$corner -cell_name flt_slice $views/flt_slice_${corner}_model.lib
 puts "abstract: corner $corner, [expr {$clock_tree_built ? {propagated} : {ideal}}] clock,\
-  [expr {[layout_is_routed] ? {extracted} : {estimated}}] parasitics"
+  [expr {$::env(ABSTRACT_SPEF) ne "" ? "parasitics of $::env(ABSTRACT_SPEF)" : {estimated parasitics}}]"

@@ -37,6 +37,8 @@ ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_DB = $(FLOW_BUILD)/flt_slice/$(ABSTRACT_SOURCE).odb
 ABSTRACT_VIEWS = $(FLOW_BUILD)/flt_slice/views
 ABSTRACT_SDC = constraints/flt_slice_func.sdc
+# A routed slice is timed on the open extractor's SPEF, as the sign-off and the hand-off read it.
+ABSTRACT_SPEF = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(FLOW_BUILD)/flt_slice/6_final.spef)
 
 abstract_libs = $(foreach vt,$(VT_FLAVOURS), \
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -60,13 +62,28 @@ $(FLOW_BUILD)/flt_slice/6_final.spef: FORCE
 	$(MAKE) LEVEL=flt_slice $@
 endif
 
-$(ABSTRACT_VIEWS)/abstract_%.inputs: $(ABSTRACT_DB) FORCE
-	$(call stamp,$(ABSTRACT_DB) flow/flt_slice/abstract.tcl tools/hooks/extraction.tcl $(ABSTRACT_SDC) $(call abstract_libs,$*))
+# VIEW MARGINS
+# The model leaves the slice's own paths out of the derate. Written on the sign-off's parasitics, the
+# views of run top-hold-4 still read paths into a slice up to 0.8 ps (setup, SS) and 5.2 ps (hold, FF)
+# more kindly than flat timing, and paths out of it up to 0.5 ps (hold, FF). Every view takes 2 ps on
+# its setup checks and 6 ps on its hold checks, and the fast view takes 1 ps off its clock-to-output
+# delays.
+VIEW_SETUP_MARGIN = 2
+VIEW_HOLD_MARGIN = 6
+view_output_margin_SS = 0
+view_output_margin_TT = 0
+view_output_margin_FF = 1
+
+$(ABSTRACT_VIEWS)/abstract_%.inputs: $(ABSTRACT_DB) $(ABSTRACT_SPEF) FORCE
+	$(call stamp,$(ABSTRACT_DB) $(ABSTRACT_SPEF) flow/flt_slice/abstract.tcl scripts/view_margin.py \
+		flow/ijiraq_flt/rules.mk $(ABSTRACT_SDC) $(call abstract_libs,$*))
 
 $(ABSTRACT_VIEWS)/flt_slice_%.lib: $(ABSTRACT_VIEWS)/abstract_%.inputs
-	ABSTRACT_CORNER=$* ABSTRACT_DB=$(ABSTRACT_DB) ABSTRACT_VIEWS=$(ABSTRACT_VIEWS) ABSTRACT_SDC=$(ABSTRACT_SDC) \
+	ABSTRACT_CORNER=$* ABSTRACT_DB=$(ABSTRACT_DB) ABSTRACT_SPEF=$(ABSTRACT_SPEF) ABSTRACT_VIEWS=$(ABSTRACT_VIEWS) ABSTRACT_SDC=$(ABSTRACT_SDC) \
 	ABSTRACT_LIBS="$(strip $(call abstract_libs,$*))" ABSTRACT_LEF=$(if $(filter SS,$*),1,0) \
 	$(call layout_command,flow/flt_slice/abstract.tcl,abstract_$*)
+	python3 scripts/view_margin.py --setup $(VIEW_SETUP_MARGIN) --hold $(VIEW_HOLD_MARGIN) \
+		--output-hold $(view_output_margin_$*) $(ABSTRACT_VIEWS)/flt_slice_$*_model.lib $@
 
 # The LEF comes from the slow corner's session.
 $(ABSTRACT_VIEWS)/flt_slice.lef: $(ABSTRACT_VIEWS)/flt_slice_SS.lib
