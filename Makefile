@@ -366,10 +366,30 @@ CHECK_LEF_ARGS = $(foreach lef,$(LEFS),--lef $(lef))
 OPENROAD = openroad -threads $(THREADS) -exit -no_init -no_splash
 CHECK_BAD = $(WORK)/bad_case
 
-.PHONY: check-vt check-vt-fails check-utilization check-utilization-fails check-clock check-clock-fails
+.PHONY: check-vt check-vt-fails check-utilization check-utilization-fails check-clock check-clock-fails \
+	cell-account cell-account-fails
 
+# CELL ACCOUNT
+# Every placed cell of the level by class, and the hold buffers by where their paths end. A cell that
+# no rule sorts fails the account.
+cell-account: $(FINAL_DEF)
+	python3 scripts/cell_account.py --def $(FINAL_DEF) $(CHECK_LEF_ARGS) --netlist $(OUT)/6_final.v \
+		--out $(OUT)/reports/cell_account.rst > $(OUT)/reports/cell_account.rpt; \
+		status=$$?; cat $(OUT)/reports/cell_account.rpt; exit $$status
+
+cell-account-fails: $(FINAL_DEF)
+	mkdir -p $(CHECK_BAD)
+	python3 tests/cases/cell_account_bad.py $(FINAL_DEF) $(CHECK_BAD)/unsorted_cell.def
+	if python3 scripts/cell_account.py --def $(CHECK_BAD)/unsorted_cell.def $(CHECK_LEF_ARGS) \
+		> $(CHECK_BAD)/account.log; then \
+		echo 'cell_account sorted a cell that no rule names'; exit 1; fi
+	grep -q '^FAIL: cell mystery_cell_1 ' $(CHECK_BAD)/account.log
+	@echo 'cell_account failed the unsorted cell, as it must'
+
+# A report is written first and shown after, so that the target keeps the script's exit status.
 check-vt: $(FINAL_DEF)
-	python3 scripts/check_vt.py --def $(FINAL_DEF) | tee $(OUT)/reports/check_vt.rpt
+	python3 scripts/check_vt.py --def $(FINAL_DEF) > $(OUT)/reports/check_vt.rpt; \
+		status=$$?; cat $(OUT)/reports/check_vt.rpt; exit $$status
 
 check-vt-fails: $(FINAL_DEF)
 	mkdir -p $(CHECK_BAD)
@@ -381,7 +401,8 @@ check-vt-fails: $(FINAL_DEF)
 
 check-utilization: $(FINAL_DEF)
 	python3 scripts/check_utilization.py --def $(FINAL_DEF) $(CHECK_LEF_ARGS) --config $(CONFIG) \
-		| tee $(OUT)/reports/check_utilization.rpt
+		> $(OUT)/reports/check_utilization.rpt; \
+		status=$$?; cat $(OUT)/reports/check_utilization.rpt; exit $$status
 
 check-utilization-fails: $(FINAL_DEF)
 	mkdir -p $(CHECK_BAD)
@@ -647,8 +668,9 @@ ci:
 # project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT = $(FLOW_BUILD)/signoff
 SLICE_CHECKS = check-vt check-vt-fails check-utilization check-utilization-fails check-clock check-clock-fails \
-	scan-shift scan-shift-fails
-TOP_CHECKS = check-vt check-clock check-channels check-channels-fails scan-shift flat-timing flat-timing-fails
+	scan-shift scan-shift-fails cell-account cell-account-fails
+TOP_CHECKS = check-vt check-clock check-channels check-channels-fails scan-shift flat-timing flat-timing-fails \
+	cell-account boundary-timing boundary-timing-fails
 # RELEASE=1 runs every sign-off with the release bars, under which nothing may be open.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
@@ -1030,6 +1052,28 @@ eco-cells-fails:
 		echo 'eco_cells passed a layout with $(ECO_OVER_LIMIT) cells moved'; exit 1; fi
 	grep -q 'FAIL: $(ECO_OVER_LIMIT) cells added or moved, over the limit of $(ECO_LIMIT)' $(CHECK_BAD)/eco_cells.log
 	@echo 'eco_cells failed the layout with $(ECO_OVER_LIMIT) cells moved, as it must'
+
+# FROZEN EXCEPTIONS
+# The [frozen] exceptions of the level's ECO configuration are written from the base and ECO layouts
+# by frozen-except, and frozen-except-check fails where the configuration no longer matches them.
+.PHONY: frozen-except frozen-except-check frozen-except-fails
+FROZEN_CONFIG = signoff/$(LEVEL)_eco.toml
+frozen_except = python3 scripts/frozen_except.py --base $(BASE_OUT)/6_final.def --eco $(OUT)/6_final.def
+
+frozen-except: $(OUT)/6_final.odb
+	$(frozen_except) --config $(FROZEN_CONFIG)
+
+frozen-except-check: $(OUT)/6_final.odb
+	$(frozen_except) --config $(FROZEN_CONFIG) --check
+
+# A configuration with its last exception taken out must fail the check.
+frozen-except-fails: $(OUT)/6_final.odb
+	mkdir -p $(CHECK_BAD)
+	python3 tests/cases/except_removed.py $(FROZEN_CONFIG) $(CHECK_BAD)/except_removed.toml
+	if $(frozen_except) --config $(CHECK_BAD)/except_removed.toml --check > $(CHECK_BAD)/frozen_except.log; then \
+		echo 'frozen_except passed a configuration without one exception'; exit 1; fi
+	grep -q '^FAIL: the exceptions of ' $(CHECK_BAD)/frozen_except.log
+	@echo 'frozen_except failed the configuration without one exception, as it must'
 endif
 
 # ECO SIGN-OFF
@@ -1037,8 +1081,10 @@ endif
 # slice first, then the project's own checks on the ECO layouts. The base revision must be built first,
 # as rule signoff does. The channel check reads the ECO revision's final top, whose slices
 # keep the base placement.
-ECO_SLICE_CHECKS = eco-cells-fails check-vt check-utilization check-clock scan-shift
-ECO_TOP_CHECKS = eco-cells-fails vt-swaps-fails check-vt check-clock check-channels scan-shift flat-timing
+ECO_SLICE_CHECKS = eco-cells-fails frozen-except-check frozen-except-fails check-vt check-utilization check-clock \
+	scan-shift cell-account
+ECO_TOP_CHECKS = eco-cells-fails frozen-except-check vt-swaps-fails check-vt check-clock check-channels scan-shift \
+	flat-timing cell-account
 
 .PHONY: signoff-eco
 signoff-eco:

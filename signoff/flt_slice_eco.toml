@@ -9,19 +9,21 @@ gds = "build/eco/flt_slice/6_final.gds"
 
 # FROZEN
 # The clock tree, macros (fixed start cells), pins and every cell that the ECO keeps stay as the base
-# slice was signed off (run slice-route-6).
+# slice was signed off.
 [frozen]
 start = "build/flt_slice/6_final.def"
 keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
+# FROZEN EXCEPTIONS
+# Written by scripts/frozen_except.py from the base and ECO revisions' final DEFs.
 except = [
-  "_12613_", "_12615_", "_12620_", "_12621_", "_12622_", "_12662_", "_12663_", "_12668_",
-  "_12669_", "_12671_", "_12672_", "_12673_", "_12692_", "_12694_", "_12695_", "_12696_",
-  "_12697_", "_12698_", "_12699_", "_12728_", "_12731_", "_12733_", "_12734_", "_12737_",
-  "_12741_", "_12742_", "_12752_", "_12758_", "_12759_", "_12761_", "_12763_", "_12764_",
-  "_12765_", "_12766_", "_12767_", "_12781_", "_12784_", "_12785_", "rebuffer1086", "rebuffer2211",
-  "rebuffer2230", "remap3054", "remap3055", "remap3056", "remap4572", "remap4573", "remap4574"
+  "_12613_", "_12615_", "_12620_", "_12621_", "_12622_", "_12662_", "_12663_", "_12668_", "_12669_",
+  "_12671_", "_12672_", "_12673_", "_12692_", "_12693_", "_12694_", "_12695_", "_12696_", "_12697_",
+  "_12698_", "_12699_", "_12700_", "_12701_", "_12728_", "_12731_", "_12733_", "_12734_", "_12737_",
+  "_12741_", "_12742_", "_12752_", "_12758_", "_12759_", "_12761_", "_12763_", "_12764_", "_12765_",
+  "_12766_", "_12767_", "_12781_", "_12784_", "_12785_", "rebuffer1086", "rebuffer2203",
+  "rebuffer2211", "rebuffer2230", "remap3054", "remap3055", "remap3056"
 ]
-reason = "the 47 cells listed are base gates of the row fence and of the issue logic behind it, which the ECO's patch (scripts/eco_patch.py) leaves without loads and sweeps. The fence ECO adds no flop, so the clock tree has no exception."
+reason = "the 48 cells listed are base cells that the ECO's patch (scripts/eco_patch.py) leaves without loads and sweeps. The ECO adds no flop, so the clock tree has no exception."
 
 # At most 300 cells may be added or moved in a slice.
 [[goal]]
