@@ -6,8 +6,11 @@ and by working concrete cases through it. Rows R1 to R8 come from that review. R
 second reading after the first fixes. Rows L1 to L6 come from the top's layout runs before RTL freeze
 (runs top-route-2 to top-route-4 and the trial runs between them, in the runs records). Rows E1 to E6
 come from a review of the two late changes, the narrower fence and the insert-fail status, against the
-requirements and the changes alone, with the model runs of Ijiraq-FLT model checking. Every fix below
-is part of the Ijiraq-FLT specification.
+requirements and the changes alone, with the model runs of Ijiraq-FLT model checking. Rows C1 to C7
+come from a review of release 1.1's changes (the strip inputs' minimum delay and the chains cut again
+along the clock tree) against the requirements, the specification and the changes alone, with the
+placed and clock-tree databases of runs slice-hold-6 and top-hold-4. Every fix below is part of the
+Ijiraq-FLT specification.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +238,66 @@ is part of the Ijiraq-FLT specification.
        cycle *k* − 1 leaves it set.
      - ``+test=eco_fail_status``, with the write's core cycle taken from the register bank so that the set
        and the clear are seen to meet.
+   * - C1
+     - The slice's timing views leave the slice's own clock and data paths out of the derate, so they
+       hold a hop to a requirement that flat timing reads tighter. Release 1.0's views, written on the
+       layout tool's extraction, read paths into a slice up to 9.1 ps more kindly at setup (SS) and
+       4.6 ps at hold (FF). A hop repaired to the routed margin on the view could miss in flat timing.
+     - medium
+     - The views are written on the sign-off's SPEF, which leaves 0.8 ps at setup and 5.2 ps at hold
+       (run top-hold-4), and take a margin of 2 ps on setup checks, 6 ps on hold checks and 1 ps off
+       the fast view's clock-to-output delays. The specification says the top holds each hop to its
+       pin's requirement with that margin.
+     - ``make boundary-timing`` (view against flat timing on every pin of u_slice0 and u_slice3), flat
+       timing at SS and FF.
+   * - C2
+     - The change edits the base revision's constraints and layout scripts, which the ECO revision
+       treats as frozen. Its frozen start, its exception lists (which name repair cells such as
+       rebuffer1086), the threshold swap list and the integration notes' insertion delays all come
+       from the old base.
+     - medium
+     - Release 1.1 is a new base. Both ECO revisions are built again on it, their exception lists and
+       the swap list are written by script (``make frozen-except``, ``make vt-swaps``), and the
+       integration notes take their figures from release 1.1's run.
+     - ``make signoff`` with the ECO sign-off, ``frozen-except-check`` and ``vt-swaps-fails``.
+   * - C3
+     - Siblings ordered by clock arrival jump across the die. The scan links grew from 6.3 mm to 16.7 mm
+       in the slice and from 33.0 mm to 47.8 mm at the top, with top links up to 765 um, and the top's
+       clock tree stage started at -1,049.8 ps on one such scan input.
+     - medium
+     - Siblings follow one another by distance, nearest first. The links came back to 12.1 mm in the
+       slice and 35.6 mm at the top (run top-hold-5, at global route). No bound on a single link was
+       added.
+     - The clock tree stage's scan line (links between leaves and gates) and setup report.
+   * - C4
+     - The claim that a chain crossing to the next branch launches no earlier than it captures fails
+       where branch means differ from their flops' arrivals, and at the head and tail moved next to
+       the ports.
+     - low
+     - The claim is dropped. The few joins that need it take hold buffers, which the cell account
+       counts.
+     - ``make cell-account``: hold buffers on paths that end only at scan pins.
+   * - C5
+     - A chain can end on a synchronizer's first stage: the tail move picks any flop, and the pattern
+       ``*_sync.sync_stage?0?*`` does not match the stored name ``u_apb_reset_sync.sync_stage\[0\]$_DFF_PN0_``.
+     - medium
+     - The tail is chosen among flops that are no first stage, the stage stops if a chain still ends
+       on one, and the list of first stages also matches the escaped names.
+     - The scan check of the placed top in CI, the clock tree stage's own check, and the scan shift
+       simulation.
+   * - C6
+     - Figures in the new text (192, 111 and 81 ps, "about 580 strip inputs") name no run, and the
+       slice has 424 strip inputs.
+     - low
+     - The text names release 1.0's top and run slice-hold-4, and counts 577 hold buffers.
+     - None beyond the text.
+   * - C7
+     - The top's clock tree stage repairs only the hold ends that miss the margin while its global
+       route stage pads, without a reason given.
+     - low
+     - Both stages of the top now take the same setting, given in the layout tool's hook with its
+       reason and runs (top-hold-2 to top-hold-6).
+     - The runs record of release 1.1.
 
 Cases worked on the two changes without a fault:
 
@@ -258,3 +321,22 @@ Cases worked on the two changes without a fault:
   a write to it or a core reset". Covered by ``+test=eco_fail_status`` (core reset with the status set).
 * Failed delete. The held op is written only on acceptance, and the next update is accepted in cycle
   *k* + 1 at the earliest, so a delete that fails in slice 5 never sets bit 5 (R4).
+
+Cases worked on release 1.1's changes without a fault:
+
+* Nearest slice at FF. The worst strip pin needs its data about 2 ps after the slice's register mean,
+  so the 40 ps minimum leaves about 38 ps, and no hold buffer of the slice's clock tree stage is fed
+  from a strip input.
+* Farthest slice. The hops to u_slice3 and u_slice7 run about 700 um through repeaters, far above
+  40 ps at both corners.
+* Hub register clocked early against a slice clocked late. The views and flat timing see such a hop,
+  and the top pads it. The slice's own sign-off proves hold for arrivals at 40 ps or later only, and
+  the top discharges that.
+* Clock gate enables and resets. The valid inputs drive gate enables, whose hold is looser than a data
+  pin's, and no slice flop has an asynchronous reset.
+* Scan mode. The views carry the shift arcs, and in shift the strip inputs reach only unused data pins
+  and forced-on gates.
+* ECO revision. The fence ECO adds no flop, and the top's eight status flops join behind the nearest
+  flop, in chains of at most 462. The ECO scripts do not cut the chains again.
+* Chain count, the 700-flop bound, no clock mixing and the top's pass-through of the slices' chains all
+  stay, and the order repeats exactly from run to run.
