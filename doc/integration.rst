@@ -271,6 +271,37 @@ as before. The top of each revision must be used with the slice of the same revi
 of its cells to their low-threshold twins in place; neither moves a cell of the base (runs slice-eco-2
 and top-eco-4 of release run 4, the project's cell count against the base DEF).
 
+Slice timing views
+------------------
+
+The slice's timing views (Liberty at SS, TT and FF) are timing models written from the routed slice
+on the sign-off's SPEF. A model leaves the slice's own clock and data paths out of the 5% derate, so
+it reads some paths across the boundary more kindly than the flat netlist does. We compare the two on
+every pin of u_slice0 and u_slice3 (``make boundary-timing``) and put a margin into the views that
+covers the largest difference found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Largest kinder difference, no margin
+     - Margin in the views
+   * - setup into the slice, SS
+     - 0.78 ps
+     - +2 ps on every setup check
+   * - hold into the slice, FF
+     - 5.18 ps
+     - +6 ps on every hold check
+   * - hold out of the slice, FF
+     - 0.46 ps
+     - 1 ps off every clock-to-output delay of the fast view
+
+The differences are those of run top-hold-4, on release 1.1's views before the margins. Out of the slice
+at setup the views read harsher than flat timing. The margins apply from release 1.1 on; release 1.0's
+views, written on the layout tool's own extraction without a margin, read up to 9.05 ps more kindly at
+setup. Every other figure in these notes is release 1.0's, from release run 4, until release 1.1 is
+signed off and handed off.
+
 Hand-off views
 --------------
 

@@ -792,11 +792,13 @@ their estimates.
      - 12%
      - 42%
 
-Placement, the clock tree and hold repair add about 3,800 cells to each slice (15,194 placed cells in
-run slice-route-7, without taps and fill). The top's strip repeaters, clock tree and repair bring it to
-41,810 cells (run top-route-14), and the block to 163,362 placed cells and 80 macros, against the
-estimate of 185,000. The planned sizes therefore stand at 15,200 cells a slice, 41,800 at the top and
-163,400 for the block.
+Placement, the clock tree and repair add about 2,000 cells to each slice (13,456 placed cells in run
+slice-hold-7, without taps and fill). The top's strip repeaters, clock tree and repair bring it to
+39,052 cells (run top-hold-6), and the block to 146,700 placed cells and 80 macros, against the
+estimate of 185,000. Release 1.0 placed 15,194 cells a slice, 41,810 at the top and 163,362 in all;
+release 1.1 cut 11,650 hold buffers that held scan paths alone and most of the functional ones at their
+cause (sections Scan and Hub-to-slice hop). The planned sizes therefore stand at
+13,500 cells a slice, 39,100 at the top and 146,700 for the block.
 
 The slice is short of its estimate because its datapath is narrower in cells than the estimate
 assumed. The eight 112-bit comparators and the move multiplexer map to wide AND-OR cells of the

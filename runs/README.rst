@@ -390,6 +390,156 @@ their parasitics (``top_route_9.rst``), so their top slack figures are not compa
      - 0
      - 0
      - base as slice-route-7 and top-route-14; ECO 15,312 and 41,899 cells
+   * - slice-hold-1
+     - work tree before 29decc4
+     - flt_slice
+     - routed, chains along the tree
+     - +14.3 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - 0
+     - 1,140 hold buffers
+   * - slice-hold-2
+     - work tree before 29decc4
+     - flt_slice
+     - routed, hold margin 0
+     - +13.6 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0
+     - 0
+     - 1,130 hold buffers
+   * - slice-hold-3
+     - work tree before 29decc4
+     - flt_slice
+     - routed, missing ends only before route
+     - +12.0 (flow)
+     - 0
+     - +5.6 (flow)
+     - 0
+     - 0
+     - 1,076 hold buffers
+   * - slice-hold-4
+     - work tree before 29decc4
+     - flt_slice
+     - routed, missing ends only everywhere
+     - +17.0
+     - 0
+     - -0.48 (FF)
+     - 0
+     - 0
+     - 14,017 cells, 721 hold
+   * - slice-hold-5
+     - work tree before c8adf9b
+     - flt_slice
+     - routed, strip minimum 40 ps
+     - +13.96
+     - 0
+     - +4.60 (FF)
+     - 0
+     - 0
+     - 13,425 cells, 135 hold
+   * - slice-hold-6
+     - work tree before c8adf9b
+     - flt_slice
+     - routed, chain ends by the ports
+     - +19.34
+     - 0
+     - +4.36 (FF)
+     - 0
+     - 0
+     - 13,456 cells, 143 hold
+   * - slice-hold-7
+     - 3cabc48
+     - flt_slice
+     - routed, siblings by distance
+     - +22.6
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 13,456 cells, 157 hold
+   * - top-hold-1
+     - work tree before 29decc4
+     - ijiraq_flt
+     - stopped in detailed route
+     - -146 (global route)
+     - not read
+     - not read
+     - 0
+     - not run
+     - chain tail 765 um from its port
+   * - top-hold-2
+     - work tree before 29decc4
+     - ijiraq_flt
+     - stopped after two routed rounds
+     - -22.8 (flow)
+     - -6,179 (flow)
+     - -17.6 (flow)
+     - 0
+     - not run
+     - 1,588 hold at global route
+   * - top-hold-3
+     - work tree before 29decc4
+     - ijiraq_flt
+     - stopped in the hold session
+     - -1.7 (flow)
+     - -5.5 (flow)
+     - -5.3 (FF session)
+     - 0
+     - not run
+     - hold session padded 6,914
+   * - top-hold-4
+     - work tree before 75ec2de
+     - ijiraq_flt
+     - routed, hold session at missing ends
+     - +7.5
+     - 0
+     - +3.25 (FF)
+     - 0
+     - 0
+     - 38,596 cells, 2,361 hold
+   * - top-hold-5
+     - work tree before 75ec2de
+     - ijiraq_flt
+     - routed, view margins 10/5/2 ps
+     - +3.5
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 39,823 cells, 4,196 hold
+   * - top-hold-6
+     - 3cabc48
+     - ijiraq_flt
+     - routed, missing ends at every stage
+     - +3.0
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 39,052 cells, 2,264 hold
+   * - slice-eco-3
+     - 3cabc48
+     - flt_slice ECO
+     - routed ECO on release 1.1 base
+     - +22.5
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 112 cells added, 48 removed
+   * - top-eco-5
+     - 3cabc48
+     - ijiraq_flt ECO
+     - stopped: 1 router marker left
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1
+     - ECO not signed off
 
 Records
 -------
@@ -409,6 +559,10 @@ Records
 * ``eco_1.rst``: the clean run of commit 239552f, the ECO room on the closed base, the ECO revision's
   runs (slice-eco-1, top-eco-1, top-eco-2), the hand-off of both revisions, the threshold swaps and
   release runs 1 to 4.
+* ``release_1_1.rst``: release 1.1, the repair cells cut at their cause: the cell accounts of 1.0 and
+  1.1, the chains along the tree, the causes of hold repair, the top's repair by net class, the views
+  against flat timing, the runs slice-hold-1 to slice-hold-7, top-hold-1 to top-hold-6, slice-eco-3
+  and top-eco-5, and what failed or was not run.
 
 Sign-off excerpts
 -----------------

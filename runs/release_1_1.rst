@@ -1,0 +1,395 @@
+Release 1.1: repair cells cut at their cause
+============================================
+
+Release 1.0 (commit 967c386) placed 163,362 cells, of which 11,650 were hold buffers on scan paths alone
+and about 7,000 more were hold buffers on functional paths. Release 1.1 keeps the RTL, ports, outline,
+floorplan and targets, and changes four things in the flow: the chains are cut again along the clock
+tree, hold repair pads only the ends that miss its margin, the slice's strip inputs take a minimum input
+delay, and the slice's timing views are written on the sign-off's parasitics with a margin for what the
+model leaves out.
+
+Cell account of release 1.0
+---------------------------
+
+``scripts/cell_account.py`` sorts every placed cell of a level by class and the hold buffers by where
+their paths end. On release 1.0's layouts (clean build of commit 96cd110, byte for byte those of
+release run 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slice
+     - Top
+   * - synthesized logic
+     - 6,940
+     - 7,268
+   * - scan flops (and scan multiplexers at the top)
+     - 4,007
+     - 6,888
+   * - clock tree (buffers and gates)
+     - 383
+     - 992
+   * - port buffers
+     - 465
+     - 587
+   * - planned repeaters
+     - 0
+     - 2,453
+   * - setup repair (rebuffering, logic rebuilt)
+     - 1,490
+     - 9,205
+   * - slew repair
+     - 0
+     - 7,207
+   * - hold repair
+     - 1,909
+     - 7,210
+   * - of which ending only at scan-in pins
+     - 868
+     - 4,259
+   * - of which ending only at scan pins and ports
+     - 0
+     - 462
+   * - of which ending at a data pin, a macro pin, other
+     - 658, 291, 92
+     - 1,532, 0, 957
+   * - placed cells
+     - 15,194
+     - 41,810
+
+The account follows a hold buffer's path through other repair cells, so 10 top buffers that reach scan
+pins only through setup repair count as scan, which gives 4,721 against the 4,711 counted on hold buffers
+alone.
+
+Hold on scan paths
+------------------
+
+In release 1.0 the chains were stitched by location after the first global placement, across leaves and
+clock gates. On the routed slice 2,909 of 4,007 scan links joined flops of different leaves, and 860 of
+them carried hold buffers, against 33 of 933 links within one leaf. Nearly all the buffered links had
+launch and capture within 5 ps of each other at the end, and 15 to 25 ps of slack with their buffers,
+so the buffers were put in at the clock tree and global route stages on estimated wires and by padding
+(below).
+
+The chains are now cut again once the tree is built (``flow/common/scan_order.tcl``), in the tree's order,
+and given back to their ports. The first version ordered siblings by clock arrival, which made the scan
+links 2.6 times longer in the slice and 1.5 times at the top (top links up to 765 um). Siblings now
+follow one another by distance.
+
+Hold repair
+-----------
+
+The 50 worst hold-buffered functional paths of each level at FF, read with the hold buffers taken out
+of release 1.0's clock tree stage, all have one cause:
+
+* Slice: 48 are strip inputs into the input registers (``u_in_queue.in0_lookup``, ``in1_lookup``),
+  which are clocked 15 to 19 ps after the register that the port delays count from, with a minimum
+  input delay of 0, 10 ps of uncertainty and 6 ps of library hold. Two are bank write enables into
+  macros whose clock pins sit 41 to 43 ps after the launching flop, against the macro's 50 ps hold. Of
+  the 362 failing functional ends among the worst 400, 325 are strip inputs and 38 macro inputs.
+* Top: all 50 are lookup request ports into ``u_lookup_in0.skid_key`` and ``u_lookup_in1.skid_key``.
+  These registers hang behind the skid bank's clock gate and two more tree levels, and are clocked 59 to
+  63 ps after the register that the port delays count from. Of the 333 failing functional ends among
+  the worst 596, all are ports into the lookup and APB input registers.
+
+On top of these causes the layout tool's hold repair pads ends that already meet the margin: at the
+slice's global route it found one end under the 5 ps margin and added 755 hold buffers, at the top's
+global route 564 ends took 3,463. The fixes:
+
+* Every hold repair of the slice, the top's clock tree and global route stages, the repair rounds on
+  routed wires and the top's hold session at FF repair only the ends that miss the margin (the layout
+  tool's hook). In run top-hold-3 the top's hold session padded four ends with 6,914 buffers; with the
+  hook it took 3 to 4.
+* The slice's strip inputs take a minimum input delay of 40 ps (Ijiraq-FLT specification, Hub-to-slice
+  hop), because the top delivers them at least 81 ps after the slice's register mean.
+* The hold session's margin is 4 ps in place of 3 ps, so that the top's hold stays within 2 ps of
+  release 1.0's +5.6 ps.
+* The two-corner layout stages time ports from the register nearest the mean at each corner, which read
+  the lookup inputs' hold about 25 ps worse than the sign-off (-30.3 ps against -5.3 ps in run
+  top-hold-3). Repairing only the ends that miss leaves them to the hold session at FF on the sign-off's
+  parasitics. The tree's late skid branch itself was not changed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold buffers
+     - Placed cells
+     - Result
+   * - slice-hold-1
+     - chains cut along the tree (siblings by arrival)
+     - 1,140
+     - not counted
+     - scan-only 13, flow hold +9.7 ps
+   * - slice-hold-2
+     - and hold margin 0 behind the tree
+     - 1,130
+     - not counted
+     - padding unchanged
+   * - slice-hold-3
+     - margin 5, only ends that miss, clock tree and global route
+     - 1,076
+     - not counted
+     - routed rounds still padded 355
+   * - slice-hold-4
+     - and the routed rounds
+     - 721
+     - 14,017
+     - sign-off hold -0.48 ps on a strip input
+   * - slice-hold-5
+     - strip inputs' minimum 40 ps
+     - 135
+     - 13,425
+     - sign-off +13.96 / +4.60 ps
+   * - slice-hold-6
+     - chain ends next to the ports
+     - 143
+     - 13,456
+     - sign-off +19.34 / +4.36 ps
+   * - slice-hold-7
+     - siblings by distance
+     - 157
+     - 13,456
+     - sign-off +22.60 / +3.62 ps
+   * - top-hold-1
+     - chains along the tree, only missing ends behind the tree
+     - not finished
+     - not finished
+     - stopped in route: global route -146 ps with a chain tail 765 um from its port
+   * - top-hold-2
+     - chain ends next to the ports
+     - 1,588 at global route
+     - not finished
+     - stopped after two routed rounds: -22.8 ps, TNS -6,179 ps, hold -17.6 ps
+   * - top-hold-3
+     - padding at the clock tree and global route
+     - 3,649 at global route
+     - not finished
+     - hold session padded 6,914, stopped
+   * - top-hold-4
+     - hold session only at missing ends; views on the sign-off's SPEF
+     - 2,361
+     - 38,596
+     - sign-off +7.5 / +3.25 ps; view against flat measured
+   * - top-hold-5
+     - siblings by distance, view margins 10/5/2 ps
+     - 4,196
+     - 39,823
+     - sign-off +3.5 / +10.4 ps; padding at the clock tree took 1,933 and at global route 2,056
+   * - top-hold-6
+     - only missing ends at every stage, hold session margin 4 ps, view margins 2/6/1 ps
+     - 2,264
+     - 39,052
+     - sign-off +3.05 / +5.96 ps
+
+Cell account of release 1.1
+---------------------------
+
+``runs/pictures/ijiraq_flt_1_1_floorplan.png`` is the top of run top-hold-6 with its slices, drawn by
+``scripts/floorplan_picture.py`` from the two final DEFs.
+
+``make cell-account`` on the layouts of runs slice-hold-7 and top-hold-6 (flow of commit 3cabc48):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slice 1.0
+     - Slice 1.1
+     - Top 1.0
+     - Top 1.1
+   * - synthesized logic
+     - 6,940
+     - 6,952
+     - 7,268
+     - 7,062
+   * - scan flops
+     - 4,007
+     - 4,007
+     - 6,888
+     - 6,888
+   * - clock tree
+     - 383
+     - 383
+     - 992
+     - 1,195
+   * - port buffers
+     - 465
+     - 465
+     - 587
+     - 617
+   * - planned repeaters
+     - 0
+     - 0
+     - 2,453
+     - 2,647
+   * - setup repair
+     - 1,490
+     - 1,492
+     - 9,205
+     - 9,748
+   * - slew repair
+     - 0
+     - 0
+     - 7,207
+     - 8,631
+   * - hold repair
+     - 1,909
+     - 157
+     - 7,210
+     - 2,264
+   * - hold, only scan pins and ports
+     - 868
+     - 18
+     - 4,721
+     - 162
+   * - hold, data pins, macro pins, other
+     - 658, 291, 92
+     - 0, 123, 16
+     - 1,532, 0, 957
+     - 1,101, 0, 1,001
+   * - placed cells
+     - 15,194
+     - 13,456
+     - 41,810
+     - 39,052
+
+The block places 8 x 13,456 + 39,052 = 146,700 cells and 80 macros, against 163,362 in release 1.0.
+The ECO slice on the new base (run slice-eco-3) adds 112 cells and removes 48 (165 and 47 on 1.0's
+base), with setup +22.5 ps and hold +3.7 ps.
+
+The top's repair by net class
+-----------------------------
+
+The account sorts the top's setup and slew repair cells by the nets around them: the driver behind its
+chain of repair buffers and the slice pins and ports at its ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net class
+     - Setup 1.0
+     - Slew 1.0
+     - Setup 1.1
+     - Slew 1.1
+   * - request buses
+     - 2,371
+     - 2,253
+     - 2,128
+     - 2,447
+   * - response buses
+     - 291
+     - 393
+     - 440
+     - 792
+   * - strips (through a planned repeater)
+     - 1,696
+     - 2,210
+     - 2,089
+     - 2,469
+   * - slice ports
+     - 43
+     - 138
+     - 47
+     - 134
+   * - scan
+     - 965
+     - 209
+     - 765
+     - 174
+   * - hub logic
+     - 3,839
+     - 2,004
+     - 4,279
+     - 2,615
+
+About 4,500 repair cells sit on nets that pass a planned strip repeater, which is nearly twice the
+2,453 to 2,647 repeaters that the strip plan places. The plan was not changed in this release, so
+this repair stays. Most hub nets carry bare synthesis numbers, so the hub logic class is the remainder
+and was not split further.
+
+Slice views against flat timing
+-------------------------------
+
+``make boundary-timing`` takes the worst path through every pin of u_slice0 and u_slice3. Largest
+difference, view less flat, where the view reads more kindly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Into the slice, setup SS
+     - Into, hold FF
+     - Out of the slice, hold FF
+   * - release 1.0 (layout tool's extraction)
+     - +9.05 ps (+4.23 on the 20 worst pins)
+     - +4.60 ps
+     - +1.95 ps
+   * - run top-hold-4 (sign-off SPEF, no margin)
+     - +0.78 ps (+0.26)
+     - +5.18 ps
+     - +0.46 ps
+
+Out of the slice at setup the views read harsher than flat timing throughout, because the top's 5% derate
+multiplies the model's clock-to-output arcs. The hold differences are on the scan_in port paths. The
+margins taken into the views (2 ps setup, 6 ps hold, 1 ps off the fast view's clock-to-output) cover
+every figure of run top-hold-4.
+
+Timing and power, before and after
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 layouts
+     - Least allowed
+   * - slice setup, SS
+     - +15.8 ps
+     - +22.6 ps
+     - +13.8 ps
+   * - slice hold, FF
+     - +2.0 ps
+     - +3.6 ps
+     - 0.0 ps
+   * - top setup, SS
+     - +3.2 ps
+     - +3.0 ps
+     - +1.2 ps
+   * - top hold, FF
+     - +5.6 ps
+     - +6.0 ps
+     - +3.6 ps
+   * - slice power
+     - 67.98 mW
+     - 67.93 mW
+     -
+   * - top's own power (top less eight slices)
+     - 12.58 mW
+     - 13.17 mW
+     -
+
+Slack and power come from the sign-off command's runs with ``--record`` on those layouts. The top's
+setup is 0.15 ps below release 1.0's, inside the 2 ps that may be lost: the top now times the slice pins
+with the views' 2 ps setup margin. The top's own power rises 0.59 mW with its 2,000 more setup and slew
+repair cells.
+
+What failed or was not run
+--------------------------
+
+* The ECO top (the insert-fail status ECO) on the new base, run top-eco-5, stops in its routed repair with one router
+  marker left: two nets of the ECO's slew repair (``load_slew71399`` to ``load_slew71400`` and
+  ``load_slew71392`` to ``eco_status_cell32``) cross the west edge of u_slice4 and u_slice0 on M6,
+  where the slice's abstract blocks the layer. The threshold swap list and the ECO top's exceptions
+  could not be written anew, and the ECO top was not signed off.
+* Release 1.1's clean ``make signoff RELEASE=1`` and ``make handoff`` were not run.
+* No bound on a single scan link was added, and no test case drives the scan check with a chain that
+  ends on a synchronizer's first stage.
+* The skid registers' late branch at the top (about 60 ps behind the register that the ports count
+  from) was read, not changed.
