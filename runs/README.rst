@@ -530,6 +530,17 @@ their parasitics (``top_route_9.rst``), so their top slack figures are not compa
      - 0
      - 0
      - 112 cells added, 48 removed
+   * - clean run of 558dd56
+     - 558dd56
+     - both, both revisions
+     - clean ``make signoff`` (no release bars): slice SIGNOFF PASS; top SIGNOFF FAIL on one slew pin and
+       the recorded power; top clock skew 62.0 ps; ECO revision slice SIGNOFF PASS (slice-eco-3), ECO top stopped with one router marker; stopped at 15:44 UTC
+     - +22.6, +3.0
+     - 0
+     - +3.6, +6.0 (FF)
+     - 0
+     - 0
+     - as slice-hold-7 and top-hold-6
    * - top-eco-5
      - 3cabc48
      - ijiraq_flt ECO
@@ -562,7 +573,7 @@ Records
 * ``release_1_1.rst``: release 1.1, the repair cells cut at their cause: the cell accounts of 1.0 and
   1.1, the chains along the tree, the causes of hold repair, the top's repair by net class, the views
   against flat timing, the runs slice-hold-1 to slice-hold-7, top-hold-1 to top-hold-6, slice-eco-3
-  and top-eco-5, and what failed or was not run.
+  and top-eco-5, the clean run of commit 558dd56, and what failed or was not run.
 
 Sign-off excerpts
 -----------------
@@ -589,3 +600,5 @@ e070c02) and ``excerpts/release_2_signoff.txt`` those of release run 2 (the ECO 
 commit c5f2802) and of the runs that renewed the ECO revision's recorded figures after it, and
 ``excerpts/release_4_signoff.txt`` those of release run 4 (clean ``make signoff RELEASE=1`` of commit
 967c386), the run of release 1.0.
+``excerpts/release_1_1_base_signoff.txt`` holds the verdict lines and own checks of the clean ``make
+signoff`` of commit 558dd56, release 1.1's base.

@@ -380,6 +380,37 @@ setup is 0.15 ps below release 1.0's, inside the 2 ps that may be lost: the top 
 with the views' 2 ps setup margin. The top's own power rises 0.59 mW with its 2,000 more setup and slew
 repair cells.
 
+Clean run of commit 558dd56
+---------------------------
+
+``make signoff THREADS=12`` from a clean clone of commit 558dd56, build folder empty, from 13:42 UTC,
+without the release bars. Its layouts equal those of runs slice-hold-7 and top-hold-6 figure for figure
+(the slice's DEF byte for byte). The verdict lines are in ``excerpts/release_1_1_base_signoff.txt``.
+
+* The slice: SIGNOFF PASS, 29 checks, record included; every own check of the slice passed.
+* The top: SIGNOFF FAIL, 28 checks passed, electrical and record failed::
+
+    fail slew/func/SS: 1 pins over; worst load_slew71376/A 0.3765 ns (at most 0.32)
+    fail power_mw: 556.59, recorded as 13.174 (within 0.263)
+
+  ``load_slew71376`` is put in by the second setup session at SS, which times the nets it changes on
+  estimates. A slew margin of 20% there left two pins at 0.343 and 0.322 ns, and a second limits repair
+  on the layout tool's extraction of the routed changes one pin at 0.416 ns (both tried on the build of
+  run top-hold-6 and not kept). The power figure had been recorded by a run without the slice's own
+  report, so it held the top's cells alone; ``--only power --record`` on this run's build wrote 556.59 mW.
+* The top's own checks: the clock check failed with 62.0 ps of skew at the registers against the 60 ps
+  budget (735.3 to 797.3 ps at SS; release 1.0 had 42.3 ps). Flat timing passed (setup +3.0 ps at SS,
+  hold +3.6 ps at FF and +24.3 ps at SS in the functional mode), and so did the threshold mix, the
+  channels, the scan shift through all 80 chains, the cell account and the boundary table, with every
+  deliberate failing case failing.
+* The boundary table on the margined views: no path into u_slice0 or u_slice3 reads more kindly in the
+  view at setup or hold. Out of u_slice0 two pins read up to 0.32 ps more kindly at setup (SS), and one
+  out of u_slice3 0.04 ps, because the slow views carry no margin on their clock-to-output delays.
+* ECO revision: the ECO slice (run slice-eco-3) gave SIGNOFF PASS with 30 checks and its own
+  checks passed, its exceptions matching the layouts. The ECO top stopped in its routed repair with one
+  router marker, as in run top-eco-5, so its sign-off failed on every check that needs a layout. The run
+  was stopped at 15:44 UTC in the ECO top's own checks, each of which started the failing stage again.
+
 What failed or was not run
 --------------------------
 
@@ -388,6 +419,8 @@ What failed or was not run
   ``load_slew71392`` to ``eco_status_cell32``) cross the west edge of u_slice4 and u_slice0 on M6,
   where the slice's abstract blocks the layer. The threshold swap list and the ECO top's exceptions
   could not be written anew, and the ECO top was not signed off.
+* The top's slew (one pin), its clock skew (62.0 ps) and the views' 0.32 ps at the slice outputs are
+  missed, as above.
 * Release 1.1's clean ``make signoff RELEASE=1`` and ``make handoff`` were not run.
 * No bound on a single scan link was added, and no test case drives the scan check with a chain that
   ends on a synchronizer's first stage.

@@ -41,7 +41,7 @@ ijiraq_flt,exceptions,22
 ijiraq_flt,hold_slack_ns,0.005956
 ijiraq_flt,max_delays_ns,10.943
 ijiraq_flt,period_ns,0.943
-ijiraq_flt,power_mw,13.1737
+ijiraq_flt,power_mw,556.592
 ijiraq_flt,setup_slack_ns,0.003049
 ijiraq_flt,synth_cells,14742
 ijiraq_flt,timed_endpoints,35100
