@@ -193,12 +193,24 @@ $(OUT)/5_eco_setup2.odb: $(OUT)/5_eco_setup2.inputs
 	rm -f $@
 	ECO_FROM=5_eco_setup ECO_STAGE=5_eco_setup2 $(call layout_command,flow/$(LEVEL)/eco_setup.tcl,5_eco_setup2)
 
-$(OUT)/5_eco.inputs: $(OUT)/5_eco_setup2.odb $(OUT)/5_eco_setup2.spef FORCE
-	$(call stamp,$(OUT)/5_eco_setup2.odb $(OUT)/5_eco_setup2.spef $(LAYOUT_COMMON) flow/$(LEVEL)/eco_hold.tcl)
+# A level with $(LEVEL)_ECO_TRIM = 1 resizes cells in place between the setup and the hold sessions, at
+# SS on the second setup round's parasitics (flow/LEVEL/eco_trim.tcl), and saves 5_eco_trim, which
+# the hold session then reads.
+HOLD_FROM = $(if $($(LEVEL)_ECO_TRIM),5_eco_trim,5_eco_setup2)
+
+$(OUT)/5_eco_trim.inputs: $(OUT)/5_eco_setup2.odb $(OUT)/5_eco_setup2.spef FORCE
+	$(call stamp,$(OUT)/5_eco_setup2.odb $(OUT)/5_eco_setup2.spef $(LAYOUT_COMMON) flow/$(LEVEL)/eco_trim.tcl)
+
+$(OUT)/5_eco_trim.odb: $(OUT)/5_eco_trim.inputs
+	rm -f $@
+	$(call layout_command,flow/$(LEVEL)/eco_trim.tcl,5_eco_trim)
+
+$(OUT)/5_eco.inputs: $(OUT)/$(HOLD_FROM).odb $(OUT)/$(HOLD_FROM).spef FORCE
+	$(call stamp,$(OUT)/$(HOLD_FROM).odb $(OUT)/$(HOLD_FROM).spef $(LAYOUT_COMMON) flow/$(LEVEL)/eco_hold.tcl)
 
 $(OUT)/5_eco.odb: $(OUT)/5_eco.inputs
 	rm -f $@
-	$(call layout_command,flow/$(LEVEL)/eco_hold.tcl,5_eco)
+	ECO_FROM=$(HOLD_FROM) $(call layout_command,flow/$(LEVEL)/eco_hold.tcl,5_eco)
 endif
 
 # PARASITICS

@@ -354,6 +354,10 @@ registers, the strip registers and each slice's ``clk`` pin, balanced with the i
 slice's timing model gives. Macro clock pins hang on the register tree, each through a buffer of its own
 fed from above the nearest free-running leaf. The skew between any two registers of one level, at SS
 on extracted wires, must stay within 60 ps, which the project's clock check holds each level to.
+At the top, the routed tree's early leaves are brought up after routing: a session at SS on the
+sign-off's parasitics gives each leaf buffer whose registers all arrive more than 54 ps before the
+latest register a smaller size, or a buffer before it, and routes its nets again (the top's trim
+session, between its setup and hold sessions).
 Register groups with an
 enable of their own (FIFO entries, replay-queue entries, response FIFO entries, wide pipeline registers) are
 clocked through an ICG cell (``flt_clock_gate``) whose test enable is ``scan_en``.

@@ -42,6 +42,7 @@ RULES = [
     (CLOCK, "tree buffers (clkbuf)", "name", re.compile(r"^clkbuf_")),
     (CLOCK, "dummy loads (clkload)", "name", re.compile(r"^clkload\d+$")),
     (CLOCK, "macro clock buffers (clock_macro)", "name", re.compile(r"^clock_macro_")),
+    (CLOCK, "leaf delay buffers (trim_clock)", "name", re.compile(r"^trim_clock\d+$")),
     (CLOCK, "other drivers of clock nets", "clock", None),
     (PORTS, "input buffers (input)", "name", re.compile(r"^input\d+$")),
     (PORTS, "output buffers (output)", "name", re.compile(r"^output\d+$")),

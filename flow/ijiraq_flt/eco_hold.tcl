@@ -6,9 +6,9 @@ source flow/common/setup.tcl
 source flow/common/checks.tcl
 
 # SESSION AT FF
-# Hold at the fast corner alone, on the open extractor's parasitics of the setup repair's result.
-read_db $flow_out/5_eco_setup2.odb
-read_spef $flow_out/5_eco_setup2.spef
+# Hold at the fast corner alone, on the open extractor's parasitics of the trim session's result.
+read_db $flow_out/$::env(ECO_FROM).odb
+read_spef $flow_out/$::env(ECO_FROM).spef
 read_constraints
 set_propagated_clock [all_clocks]
 set_layers

@@ -7,6 +7,7 @@ ijiraq_flt_RESETS = rst_n presetn
 ijiraq_flt_RESETS_ASYNC = 1
 ijiraq_flt_THREADS = 8
 ijiraq_flt_ECO = 1
+ijiraq_flt_ECO_TRIM = 1
 ijiraq_flt_LAYOUT_INPUTS = flow/ijiraq_flt/scan_chains.tcl flow/ijiraq_flt/strip_nets.tcl flow/ijiraq_flt/timing_report.tcl \
 	flow/ijiraq_flt/strip_repeaters.tcl \
 	$(SLICE_VIEWS)/flt_slice.lef $(SLICE_VIEWS)/flt_slice_SS.lib $(SLICE_VIEWS)/flt_slice_FF.lib
