@@ -295,9 +295,15 @@ covers the largest difference found:
    * - hold out of the slice, FF
      - 0.46 ps
      - 1 ps off every clock-to-output delay of the fast view
+   * - setup out of the slice, SS
+     - 0.32 ps (with the three margins above)
+     - 1 ps on every clock-to-output delay of the slow and typical views
 
-The differences are those of run top-hold-4, on release 1.1's views before the margins. Out of the slice
-at setup the views read harsher than flat timing. The margins apply from release 1.1 on; release 1.0's
+The first three differences are those of run top-hold-4, on release 1.1's views before the margins. The
+fourth is that of the clean make signoff of commit 558dd56, whose views carried the first three margins
+alone: two paths out of u_slice0 read 0.32 ps more kindly at setup. Each view's clock-to-output margin
+serves its own corner's main check, so hold at SS and setup at FF read up to 1 ps more kindly out of a
+slice, where both keep far more slack than that. The margins apply from release 1.1 on; release 1.0's
 views, written on the layout tool's own extraction without a margin, read up to 9.05 ps more kindly at
 setup. Every other figure in these notes is release 1.0's, from release run 4, until release 1.1 is
 signed off and handed off.

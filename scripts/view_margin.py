@@ -54,6 +54,8 @@ def main():
     parser = argparse.ArgumentParser(description="Add timing margins to a block's Liberty timing model.")
     parser.add_argument("--setup", type=float, default=0.0, help="ps added to every setup check")
     parser.add_argument("--hold", type=float, default=0.0, help="ps added to every hold check")
+    parser.add_argument("--output-setup", type=float, default=0.0,
+                        help="ps added to every clock-to-output delay")
     parser.add_argument("--output-hold", type=float, default=0.0,
                         help="ps taken from every clock-to-output delay")
     parser.add_argument("source")
@@ -73,7 +75,7 @@ def main():
     rules = {
         "setup_rising": (("rise_constraint", "fall_constraint"), args.setup),
         "hold_rising": (("rise_constraint", "fall_constraint"), args.hold),
-        "rising_edge": (("cell_rise", "cell_fall"), -args.output_hold),
+        "rising_edge": (("cell_rise", "cell_fall"), args.output_setup - args.output_hold),
     }
     counts = dict.fromkeys(rules, 0)
     out = []
@@ -104,7 +106,8 @@ def main():
         return 1
     open(args.target, "w").write("".join(out))
     print(f"{args.target}: setup +{args.setup} ps on {counts['setup_rising']} checks, hold +{args.hold} ps on "
-          f"{counts['hold_rising']}, clock to output -{args.output_hold} ps on {counts['rising_edge']} arcs")
+          f"{counts['hold_rising']}, clock to output +{args.output_setup} -{args.output_hold} ps on "
+          f"{counts['rising_edge']} arcs")
     return 0
 
 

@@ -68,12 +68,18 @@ endif
 # views of run top-hold-4 still read paths into a slice up to 0.8 ps (setup, SS) and 5.2 ps (hold, FF)
 # more kindly than flat timing, and paths out of it up to 0.5 ps (hold, FF). Every view takes 2 ps on
 # its setup checks and 6 ps on its hold checks, and the fast view takes 1 ps off its clock-to-output
-# delays.
+# delays. With those margins alone, two paths out of u_slice0 still read 0.32 ps more kindly at setup
+# (SS) in the clean make signoff of commit 558dd56, so the slow and typical views add 1 ps to their
+# clock-to-output delays. Each view serves its own corner's main check; the 1 ps makes hold at SS and
+# setup at FF read that much more kindly out of a slice, where both keep far more slack than that.
 VIEW_SETUP_MARGIN = 2
 VIEW_HOLD_MARGIN = 6
-view_output_margin_SS = 0
-view_output_margin_TT = 0
-view_output_margin_FF = 1
+view_output_setup_SS = 1
+view_output_setup_TT = 1
+view_output_setup_FF = 0
+view_output_hold_SS = 0
+view_output_hold_TT = 0
+view_output_hold_FF = 1
 
 $(ABSTRACT_VIEWS)/abstract_%.inputs: $(ABSTRACT_DB) $(ABSTRACT_SPEF) FORCE
 	$(call stamp,$(ABSTRACT_DB) $(ABSTRACT_SPEF) flow/flt_slice/abstract.tcl scripts/view_margin.py \
@@ -84,7 +90,7 @@ $(ABSTRACT_VIEWS)/flt_slice_%.lib: $(ABSTRACT_VIEWS)/abstract_%.inputs
 	ABSTRACT_LIBS="$(strip $(call abstract_libs,$*))" ABSTRACT_LEF=$(if $(filter SS,$*),1,0) \
 	$(call layout_command,flow/flt_slice/abstract.tcl,abstract_$*)
 	python3 scripts/view_margin.py --setup $(VIEW_SETUP_MARGIN) --hold $(VIEW_HOLD_MARGIN) \
-		--output-hold $(view_output_margin_$*) $(ABSTRACT_VIEWS)/flt_slice_$*_model.lib $@
+		--output-setup $(view_output_setup_$*) --output-hold $(view_output_hold_$*) $(ABSTRACT_VIEWS)/flt_slice_$*_model.lib $@
 
 # The LEF comes from the slow corner's session.
 $(ABSTRACT_VIEWS)/flt_slice.lef: $(ABSTRACT_VIEWS)/flt_slice_SS.lib
