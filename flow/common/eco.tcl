@@ -430,3 +430,34 @@ proc legalize_new_cells {} {
   detailed_placement
   check_placement -verbose
 }
+
+# SLICE EDGES
+# The slice's abstract blocks M1 to M6 over its whole area and leaves M7 open. The incremental route
+# of an ECO then ran new nets on M7 just inside a slice's west edge and stepped off it on M6 across the
+# edge, which shorts with the abstract (run top-eco-5: two markers that the router could not mend,
+# nor route otherwise when the nets were routed again from their global routes). The base's own route
+# keeps M7 out of a band 0.4 um wide inside each west and east edge, so the ECO's routing is kept out
+# of it by an obstruction there, taken away again before the database is saved.
+proc block_slice_edges {layer width} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set band [ord::microns_to_dbu $width]
+  set obstructions {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach {x1 x2} [list [$box xMin] [expr {[$box xMin] + $band}] [expr {[$box xMax] - $band}] [$box xMax]] {
+      lappend obstructions [odb::dbObstruction_create $block $tech_layer $x1 [$box yMin] $x2 [$box yMax]]
+    }
+  }
+  puts "eco: [llength $obstructions] bands of $width um on $layer inside the slices' west and east edges"
+  return $obstructions
+}
+
+proc unblock_slice_edges {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}

@@ -16,6 +16,7 @@ set rules $platform_dir/rcx_patterns.rules
 # The base was signed off with its fillers, which must make room for the new cells. The final stage
 # lays them again.
 remove_fillers
+set edge_bands [block_slice_edges M7 0.4]
 global_route -start_incremental
 
 # INSERT-FAIL STATUS
@@ -63,6 +64,7 @@ if {$violations} {
   error "eco: $violations router markers left"
 }
 release_base $held
+unblock_slice_edges $edge_bands
 
 # REPORTS
 extract_for_timer $rules
