@@ -9,8 +9,10 @@ FLOP = re.compile(r"^(SDFH|DFF)")
 BLOCK = re.compile(r"^# FROZEN EXCEPTIONS\n.*?^reason = \".*?\"\n", re.S | re.M)
 
 
+# Names are written as the sign-off reads them, without the DEF's escapes: a backslash is no valid
+# escape in a TOML string.
 def except_block(removed, flops):
-    names = [f'"{name}"' for name in flops + removed]
+    names = [f'"{name.replace(chr(92), "")}"' for name in flops + removed]
     lines = []
     line = " "
     for name in names:

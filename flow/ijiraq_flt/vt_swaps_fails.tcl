@@ -1,11 +1,22 @@
 # The swap list must be refused when it names a cell that the database lacks, or a cell under another
 # master than the database's: each bad list, made from the first entry of the level's list, has to
-# stop apply_vt_swaps with its message, and no cell may have been swapped.
+# stop apply_vt_swaps with its message, and no cell may have been swapped. Where the level's list is
+# empty, the entry is made from the database's first regular-threshold scan flop and its twin.
 read_db $::env(SWAP_DB)
 source flow/ijiraq_flt/vt_swaps.tcl
 source $::env(SWAP_LIST)
 if {![llength $eco_vt_swaps]} {
-  puts "FAIL: $::env(SWAP_LIST) holds no swap to spoil"
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFHx\d+_ASAP7_75t_)R$} $master whole stem]} {
+      set eco_vt_swaps [list [list [$inst getName] $master ${stem}L]]
+      puts "vt_swaps_fails: $::env(SWAP_LIST) is empty; the bad lists start from [lindex $eco_vt_swaps 0]"
+      break
+    }
+  }
+}
+if {![llength $eco_vt_swaps]} {
+  puts "FAIL: $::env(SWAP_LIST) holds no swap to spoil, and the database no scan flop to make one of"
   exit 1
 }
 lassign [lindex $eco_vt_swaps 0] name from to
