@@ -143,7 +143,8 @@ proc nearest_to_front {flops point {avoid_sync 0}} {
   return [linsert [lreplace $flops $index $index] 0 $chosen]
 }
 
-# The net that reaches a chain's first scan input from its scan_in port, behind the port's buffer.
+# The net that reaches a chain's first scan input from its scan_in port, behind the port's buffer and
+# any buffers or inverter pairs that repair put on the way.
 proc chain_head_net {block chain} {
   set net [port_net $block "scan_in\[$chain\]"]
   while 1 {
@@ -160,7 +161,7 @@ proc chain_head_net {block chain} {
     if {[is_scan_flop $inst] || [string match *__scan_mux [$inst getName]]} {
       return $net
     }
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       error "scan_in\[$chain\] passes [$inst getName]"
     }
     set net [net_of $inst Y]
