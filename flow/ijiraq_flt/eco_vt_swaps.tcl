@@ -2,23 +2,4 @@
 # timing of the ECO top built without swaps, functional mode at SS: the top's cells on
 # register-to-register setup paths with less than 3.0 ps of slack, with their low-threshold twins.
 # Ends below the margin, slack in ps:
-#   -0.04 u_slice3/u_credit.credit_return[0]$_SDFF_PP0_/D
-#   0.64 u_slice3/u_in_queue.in0_lookup[61]$_DFF_P_/D
-#   0.82 u_slice3/u_in_queue.in0_lookup[7]$_DFF_P_/D
-#   1.66 u_slice7/u_in_queue.in1_lookup[48]$_DFF_P_/D
-#   2.47 u_slice3/u_in_queue.in1_lookup[60]$_DFF_P_/D
-#   2.47 u_slice7/u_in_queue.in0_lookup[30]$_DFF_P_/D
-#   2.51 u_slice7/idle$_SDFF_PP0_/D
-#   2.59 u_slice3/u_in_queue.in0_lookup[86]$_DFF_P_/D
-#   2.95 u_rsp_merge0.rsp_data[13]$_DFF_P_/D
 set eco_vt_swaps {}
-lappend eco_vt_swaps {{gen_rsp_slice\[3\].gen_rsp_port\[0\].u_rsp_fifo.credit$_DFF_P_} SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
-lappend eco_vt_swaps {{u_dispatch.gen_bus\[0\].north_key_q\[61\]$_DFF_P_} SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
-lappend eco_vt_swaps {{u_dispatch.gen_bus\[0\].north_key_q\[7\]$_DFF_P_} SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
-lappend eco_vt_swaps {{u_dispatch.gen_bus\[1\].south_key_q\[48\]$_DFF_P_} SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
-lappend eco_vt_swaps {{u_dispatch.gen_bus\[1\].north_key_q\[60\]$_DFF_P_} SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
-lappend eco_vt_swaps {{u_dispatch.gen_bus\[0\].south_key_q\[30\]$_DFF_P_} SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
-lappend eco_vt_swaps {{u_dispatch.south_valid\[7\]$_DFF_P_} SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
-lappend eco_vt_swaps {{u_dispatch.gen_bus\[0\].north_key_q\[86\]$_DFF_P_} SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
-lappend eco_vt_swaps {{gen_rsp_slice\[7\].gen_rsp_port\[0\].u_rsp_fifo.not_empty$_DFF_P_} SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
-lappend eco_vt_swaps {_18471_ OA332x1_ASAP7_75t_R OA332x1_ASAP7_75t_L}
