@@ -33,33 +33,33 @@ flt_slice_eco,wire_length_um,271396
 ijiraq_flt,bench_lookup_latency_cycles,9
 ijiraq_flt,bench_lookups_per_kcycle,2000
 ijiraq_flt,bench_move_step_cycles,2
-ijiraq_flt,cell_area_um2,6265.42
+ijiraq_flt,cell_area_um2,6720.72
 ijiraq_flt,core_area_um2,366678
 ijiraq_flt,die_area_um2,370790
 ijiraq_flt,excepted_endpoints,2060
 ijiraq_flt,exceptions,22
-ijiraq_flt,hold_slack_ns,0.005956
+ijiraq_flt,hold_slack_ns,0.006201
 ijiraq_flt,max_delays_ns,10.943
 ijiraq_flt,period_ns,0.943
-ijiraq_flt,power_mw,556.592
-ijiraq_flt,setup_slack_ns,0.003049
-ijiraq_flt,synth_cells,14742
+ijiraq_flt,power_mw,557.076
+ijiraq_flt,setup_slack_ns,0.009392
+ijiraq_flt,synth_cells,14885
 ijiraq_flt,timed_endpoints,35100
-ijiraq_flt,wire_length_um,1.53004e+06
+ijiraq_flt,wire_length_um,1.49286e+06
 ijiraq_flt_eco,bench_lookup_latency_cycles,9
 ijiraq_flt_eco,bench_lookups_per_kcycle,2000
 ijiraq_flt_eco,bench_move_step_cycles,2
-ijiraq_flt_eco,cell_area_um2,6145.64
+ijiraq_flt_eco,cell_area_um2,6731.72
 ijiraq_flt_eco,core_area_um2,366678
 ijiraq_flt_eco,die_area_um2,370790
-ijiraq_flt_eco,eco_cells,118
+ijiraq_flt_eco,eco_cells,121
 ijiraq_flt_eco,excepted_endpoints,2124
 ijiraq_flt_eco,exceptions,22
-ijiraq_flt_eco,hold_slack_ns,0.005523
+ijiraq_flt_eco,hold_slack_ns,0.006201
 ijiraq_flt_eco,max_delays_ns,10.943
 ijiraq_flt_eco,period_ns,0.943
-ijiraq_flt_eco,power_mw,556.443
-ijiraq_flt_eco,setup_slack_ns,0.0026
-ijiraq_flt_eco,synth_cells,14806
+ijiraq_flt_eco,power_mw,557.059
+ijiraq_flt_eco,setup_slack_ns,0.009178
+ijiraq_flt_eco,synth_cells,15130
 ijiraq_flt_eco,timed_endpoints,35132
-ijiraq_flt_eco,wire_length_um,1.47367e+06
+ijiraq_flt_eco,wire_length_um,1.50004e+06
