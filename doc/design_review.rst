@@ -110,7 +110,7 @@ Ijiraq-FLT specification.
        registers.
      - medium
      - Port budgets count from the mean clock arrival at the port registers. The clock tree keeps those
-       registers within 30 ps of their mean, and the Ijiraq-FLT integration notes give the insertion
+       registers within 5% of the period of their mean (47.2 ps), and the Ijiraq-FLT integration notes give the insertion
        delay that the chip must balance against.
      - Sign-off port budget and clock checks. Ijiraq-FLT integration notes.
    * - S4

@@ -34,20 +34,17 @@ Clocks
 Port timing counts from the mean clock arrival at the block's port registers, not from the clock pin.
 This arrival is the point that the chip balances against. The chip's tree must clock the registers
 outside the block that meet its ports at the clock pin's edge plus the insertion delay below, so that
-both ends of a port path see the same edge. The block's tree keeps its port registers within 30 ps of
-their mean: 20.2 ps at SS, 12.5 ps at TT and 10.8 ps at FF (the sign-off's clock check in the clean
-``make signoff`` of commit 239552f, run top-route-14).
+both ends of a port path see the same edge. The block's tree keeps its port registers within 5% of the
+period of their mean (47.2 ps): 39.3 ps at SS, 33.4 ps at TT and 30.7 ps at FF in release 1.1 (the
+sign-off's clock check in release run 5, run top-trim-1; release 1.0: 20.2, 12.5 and 10.8 ps).
 
 The sign-off takes that arrival as a figure at each corner and applies its 5% derate to the block's own
 clock and data paths only. The variation between the chip tree's branch to the outside registers and
 its branch to the block must therefore come out of the port budgets.
 
-The mean insertion delay from each clock pin to the port registers is given below, in both modes. The
-base figures come from run top-route-14, both from its whole sign-off in the clean ``make signoff`` of
-commit 239552f and from the hand-off constraints written on its layout, which agree. The ECO figures
-come from the whole sign-off of the ECO revision's layout in release run 4 (run top-eco-4) and from the
-hand-off constraints written on it, which agree. Shift gives the same figures, since the clock gates pass the clock
-there too.
+The mean insertion delay from each clock pin to the port registers is given below, in both modes, from
+the whole sign-off of each revision's top in release run 5 (runs top-trim-1 and top-eco-7). Shift gives
+the same figures, since the clock gates pass the clock there too.
 
 .. list-table::
    :header-rows: 1
@@ -59,31 +56,33 @@ there too.
      - FF
    * - ``clk``
      - base
-     - 791.9 ps
-     - 597.9 ps
-     - 487.5 ps
+     - 736.7 ps
+     - 558.4 ps
+     - 457.9 ps
    * - ``pclk``
      - base
-     - 122.1 ps
-     - 88.5 ps
-     - 69.6 ps
+     - 132.8 ps
+     - 96.2 ps
+     - 75.7 ps
    * - ``clk``
      - ECO
-     - 792.2 ps
-     - 598.1 ps
-     - 487.7 ps
+     - 736.9 ps
+     - 558.6 ps
+     - 458.0 ps
    * - ``pclk``
      - ECO
-     - 122.1 ps
-     - 88.5 ps
-     - 69.6 ps
+     - 132.8 ps
+     - 96.2 ps
+     - 75.7 ps
 
 The ECO revision keeps the clock tree. Its eight new flops join existing leaves, and its figures lie
-within 0.3 ps of the base ones.
+within 0.2 ps of the base ones. Release 1.0's were 791.9, 597.9 and 487.5 ps for ``clk`` and
+122.1, 88.5 and 69.6 ps for ``pclk``: release 1.1's top tree is about 55 ps shorter at SS, and its
+``pclk`` tree 11 ps longer.
 
-Inside each slice the mean arrival at the registers is 204.6 ps at SS, 150.5 ps at TT and 120.6 ps at FF
-from the slice's ``clk`` pin (run slice-route-7, the layout of slice-route-3), and 204.7 ps, 150.6 ps
-and 120.6 ps in the ECO revision (run slice-eco-2, release run 4). The slice's timing views
+Inside each slice the mean arrival at the registers is 204.5 ps at SS, 150.4 ps at TT and 120.4 ps at FF
+from the slice's ``clk`` pin (release run 5, run slice-hold-7), and 204.6 ps, 150.4 ps and 120.4 ps in the ECO revision (run
+slice-eco-3). The slice's timing views
 carry it as their clock tree path.
 
 Port budgets
@@ -245,12 +244,12 @@ The block has one supply, with the pins VDD and VSS on M9, and takes them from t
      - ECO revision
    * - top grid, from the bumps
      - 2.5%
-     - 2.29% VDD, 1.99% VSS (top-route-14)
-     - 2.29% VDD, 1.99% VSS (top-eco-4)
+     - 2.29% VDD, 1.99% VSS (top-trim-1)
+     - 2.29% VDD, 1.99% VSS (top-eco-7)
    * - slice, from its pins
      - 0.5%
-     - 0.41% VDD, 0.37% VSS (slice-route-7)
-     - 0.41% VDD, 0.37% VSS (slice-eco-2)
+     - 0.41% VDD, 0.37% VSS (slice-hold-7)
+     - 0.41% VDD, 0.37% VSS (slice-eco-3)
 
 Revisions
 ---------
@@ -267,9 +266,10 @@ clock tree, macros, pins and existing placement stay as they are.
 
 The slice of the ECO revision is a new partition with its own GDS, netlist and views, placed eight times
 as before. The top of each revision must be used with the slice of the same revision. The ECO slice adds
-165 cells and removes 47 of the base slice's, and the ECO top adds 118 and removes 29 and swaps ten
-of its cells to their low-threshold twins in place; neither moves a cell of the base (runs slice-eco-2
-and top-eco-4 of release run 4, the project's cell count against the base DEF).
+112 cells and removes 48 of the base slice's, and the ECO top adds 121 and removes 28; neither moves a
+cell of the base nor swaps one to another threshold (runs slice-eco-3 and top-eco-7 of release run 5,
+the project's cell count against the base DEF). In release 1.0 they added 165 and 118 cells, and the
+ECO top swapped ten cells to their low-threshold twins.
 
 Slice timing views
 ------------------
@@ -305,8 +305,8 @@ alone: two paths out of u_slice0 read 0.32 ps more kindly at setup. Each view's 
 serves its own corner's main check, so hold at SS and setup at FF read up to 1 ps more kindly out of a
 slice, where both keep far more slack than that. The margins apply from release 1.1 on; release 1.0's
 views, written on the layout tool's own extraction without a margin, read up to 9.05 ps more kindly at
-setup. Every other figure in these notes is release 1.0's, from release run 4, until release 1.1 is
-signed off and handed off.
+setup. The other figures in these notes are release 1.1's, from release run 5, unless they name
+release 1.0.
 
 Hand-off views
 --------------
@@ -362,24 +362,20 @@ them is an estimate at SS and FF.
 What was run
 ------------
 
-``make handoff`` at commit 967c386, release 1.0, wrote every view of both revisions from the build of
-release run 4 (04:58 to 05:25 UTC, with three threads beside the run's last sign-off; the manifests were
-written again after it), after make had found the databases up to date: the base revision from
-runs slice-route-7 and top-route-14 and the ECO revision from runs slice-eco-2 and top-eco-4, which
-release run 4 signed off at all four configurations. The checks below were made on these views.
-
-* The SPEF files of both levels and both revisions are the same, line for line apart from the date,
-  as the parasitics that the sign-off extracted in release run 4 for each corner.
-* The insertion delays that the SDC files state equal the mean arrivals of the sign-off's clock check in
-  release run 4, at every corner, to 0.1 ps.
-* The comparison of all twelve SDC files with the sign-off's reading, and the refusals of a SPEF without a
-  port's net and of a manifest with a missing, empty or unlisted file, were made on the views of runs
-  slice-route-6 and top-route-13 and not repeated.
+``make handoff`` at commit 626afa7, release 1.1, wrote every view of both revisions from the build of
+release run 5 (20:48 to 21:14 UTC on 2026-12-24, with three threads beside the run's last sign-off), after make had found
+the databases up to date: the base revision from runs slice-hold-7 and top-trim-1 and the ECO revision
+from runs slice-eco-3 and top-eco-7, which release run 5 signed off at all four configurations. The ECO
+revision's manifest was written again once the ECO top's sign-off had passed, and both manifests name
+each level's SIGNOFF PASS. Release 1.0's views were written the same way at commit
+967c386 from release run 4's build.
 
 These were not run:
 
 * No check compares the top's timing models and abstract with its layout, and the sign-off reads neither.
-  The slice's views are compared with the layout only through the flat timing of the top (release
-  run 4, for both revisions).
-* The slice's views were written by the layout flow on its own extraction, not on the sign-off's.
+  The slice's views are compared with the layout through the flat timing of the top and the boundary
+  table (release run 5, base revision).
+* The checks of release 1.0's hand-off (the SPEF files against the sign-off's extraction, the SDC
+  files' insertion delays against the clock check, the comparison of all twelve SDC files with the
+  sign-off's reading and the refusals of bad inputs) were not repeated on release 1.1's views.
 * No chip-level tool has read these views.

@@ -598,7 +598,8 @@ All budgets hold at SS, 0.63 V, 100 C, with 5% OCV, and hold also at FF.
      - 5.97 ns
 
 The port budgets count from the mean clock arrival at the block's port registers. The clock tree keeps
-those registers within 30 ps of their mean. The block's clock insertion delay to them is given to the
+those registers within 5% of the period of their mean (47.2 ps), the sign-off's bound for the kit:
+release 1.0's top held them within 20.2 ps at SS and release 1.1's within 39.3 ps (release runs 4 and 5). The block's clock insertion delay to them is given to the
 chip team in the Ijiraq-FLT integration notes, so that the chip's clock tree balances the outside
 registers against it. The sign-off takes that arrival as a figure at each corner, so the outside
 registers' clock carries none of the block's derate; the layout flow, which holds two corners in one
