@@ -551,6 +551,57 @@ their parasitics (``top_route_9.rst``), so their top slack figures are not compa
      - 0
      - 1
      - ECO not signed off
+   * - top-eco-6
+     - work tree before 66eab1b
+     - ijiraq_flt ECO
+     - routed on the base of the clean run of 558dd56, M7 kept out of the slices' edge bands
+     - -17.7 (flow)
+     - -2,393 (flow)
+     - -11.3 (flow)
+     - 0
+     - 0
+     - route test only, not signed off
+   * - top-trim-1
+     - work tree before 6e060a3
+     - ijiraq_flt
+     - routed, views' clock-to-output margin, trim session
+     - +9.4
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 38,045 cells, 2,203 hold
+   * - top-eco-7
+     - work tree before 6e060a3
+     - ijiraq_flt ECO
+     - routed ECO on top-trim-1, edge bands, no threshold swaps
+     - +9.2
+     - 0
+     - +6.2 (FF)
+     - 0
+     - not run
+     - 121 cells added, 28 removed
+   * - release run 5
+     - 626afa7
+     - both, both revisions
+     - clean ``make signoff RELEASE=1``: SIGNOFF PASS with the release bars at all four configurations,
+       every own check passed; then ``make handoff``
+     - +22.6, +9.4 (ECO +22.5, +9.2)
+     - 0
+     - +3.6, +6.2 (FF)
+     - 0
+     - 0
+     - as slice-hold-7, top-trim-1, slice-eco-3 and top-eco-7
+   * - top-noise-1
+     - work tree, not kept
+     - ijiraq_flt
+     - routed, the layout tool's noise cures off
+     - -14.5
+     - not read
+     - +5.5 (FF)
+     - 0
+     - not run
+     - 36,960 cells, 46 strip repeaters left
 
 Records
 -------
@@ -573,7 +624,8 @@ Records
 * ``release_1_1.rst``: release 1.1, the repair cells cut at their cause: the cell accounts of 1.0 and
   1.1, the chains along the tree, the causes of hold repair, the top's repair by net class, the views
   against flat timing, the runs slice-hold-1 to slice-hold-7, top-hold-1 to top-hold-6, slice-eco-3
-  and top-eco-5, the clean run of commit 558dd56, and what failed or was not run.
+  and top-eco-5, the clean run of commit 558dd56, the mends of its misses (runs top-eco-6, top-trim-1,
+  top-eco-7 and top-noise-1), release run 5 and what failed or was not run.
 
 Sign-off excerpts
 -----------------
@@ -588,6 +640,9 @@ the latest whole sign-off at each level; ``excerpts/top_route_13_flat_timing.txt
 timing summary and worst paths with the same constraints. ``excerpts/top_route_7_signoff.txt`` and
 ``excerpts/top_route_7_flat_timing.txt`` are those of run top-route-7, on the slice views without
 parasitics.
+
+``excerpts/release_5_signoff.txt`` holds the verdict lines of release run 5, release 1.1's clean
+``make signoff RELEASE=1`` of commit 626afa7, and of the project's own checks in it.
 
 ``excerpts/top_route_14_clean_signoff.txt`` and ``excerpts/top_route_14_clean_top_rerun.txt`` hold the
 clean run of commit 331777b and the top's rerun without the stale pending row.
