@@ -31,6 +31,12 @@ Clocks
      - 10 ns
      - APB clock, asynchronous to ``clk``. No phase relation is needed in either mode.
 
+The register handshake works at any ratio of the two periods. The interface's APB figures in ``pclk``
+cycles (the access within 12 cycles and the core-in-reset flag from the 4th edge after ``rst_n`` falls)
+hold at the functional periods. With ``clk`` at 23 ns against ``pclk`` at 10 ns, for example, the flag
+takes more than 4 ``pclk`` cycles to rise, because the core reset first takes three ``clk`` edges to reach
+the flag.
+
 Port timing counts from the mean clock arrival at the block's port registers, not from the clock pin.
 This arrival is the point that the chip balances against. The chip's tree must clock the registers
 outside the block that meet its ports at the clock pin's edge plus the insertion delay below, so that
@@ -119,7 +125,7 @@ the same delays stand against the 10 ns clocks.
 
 Each hand-off SDC states its port reference in its first lines. In the top's SDC every input delay is the
 budget plus the corner's mean arrival and every output delay is the budget less it, both counted from the
-clock pin (at SS, for example, the lookup inputs carry 613 + 791.9 ps). The top's timing models count
+clock pin (at SS, for example, the lookup inputs carry 613 + 736.7 ps). The top's timing models count
 from the clock pin too, with the tree inside their arcs, so a chip timed on the models balances the
 outside registers itself.
 
@@ -145,7 +151,7 @@ Start-up
 --------
 
 After each core reset the slices sweep their tables, writing all entries invalid and all hop bitmaps to
-zero. This takes about 256 core cycles. The lookup and update readies stay 0 until the sweep has finished,
+zero. This takes 256 core cycles. The lookup and update readies stay 0 until the sweep has finished,
 so senders may offer requests at any time, but software should follow this sequence:
 
 1. Start ``clk`` and ``pclk``, drive ``rst_n`` and ``presetn`` low for at least 8 cycles of each clock,

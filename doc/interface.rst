@@ -174,7 +174,7 @@ reset value.
      - 1
      - pclk
      - 0
-     - Ends the access phase. 1 only in the last cycle of an access.
+     - Ends the access phase. 1 in the last cycle of an access.
    * - ``apb_pslverr``
      - out
      - 1
@@ -221,7 +221,7 @@ accepts at most one lookup per cycle, and both ports can accept in the same cycl
 ``lkP_req_ready`` comes from a flop and does not look at ``lkP_req_valid``. It is 1 only when the port's
 input buffer is sure to have room for one more lookup. It is 0 while the core logic is in reset, while a
 clear command is in progress and until STATUS.TABLE_READY is 1. Behind the input buffer, ready also drops
-when the port's requests cannot be dispatched to their slices (see Contention below).
+when the port's requests cannot be dispatched to their slices (see Contention below). Otherwise it is 1.
 
 Response
 ~~~~~~~~
@@ -441,8 +441,8 @@ All registers lie in the core domain. The APB side passes each access to the cor
 request and acknowledge handshake and holds ``apb_pready`` at 0 until the core side answers. A write takes
 effect in the core cycle in which the core side performs it, before ``apb_pready`` rises. A read returns
 the register's value in the core cycle in which the core side performs it. With both clocks at their
-functional periods, an access to a core register completes within 12 ``pclk`` cycles of its setup phase,
-including the return to idle of the previous access's handshake.
+functional periods, an access to a core register has *n* ≤ 12 in the table below, including the return to
+idle of the previous access's handshake.
 
 Two cases complete at once, in the first cycle of the access phase, without a handshake:
 
@@ -586,11 +586,12 @@ Clear command
 Writing CTRL.CLEAR = 1 empties the table. The ports see this sequence:
 
 1. The APB write completes once the core side has taken it. CLEAR_BUSY is 1 from then on.
-2. Within a few cycles, ``lk0_req_ready``, ``lk1_req_ready`` and ``up_req_ready`` go to 0. All lookups
-   and updates accepted before that complete normally, against the table as it was before the sweep.
-   Some of their responses can appear after the sweep has begun.
+2. From the second core cycle after the core side performs the write, ``lk0_req_ready``,
+   ``lk1_req_ready`` and ``up_req_ready`` are 0. All lookups and updates accepted before that complete
+   normally, against the table as it was before the sweep. Some of their responses can appear after the
+   sweep has begun.
 3. When nothing accepted is left inside the slices, the slices sweep their tables. TABLE_READY is 0 during
-   the sweep, which takes about 256 cycles.
+   the sweep, which takes 256 cycles.
 4. When all slices have finished, TABLE_READY returns to 1, CLEAR_BUSY to 0, and the readies return. The
    table is empty.
 
@@ -632,18 +633,19 @@ Core reset
 ``rst_n`` resets the lookup and update paths, the slices, the counters and all registers (SEED returns to
 0xFFFFFFFF).
 
-* From the 8th ``clk`` cycle after ``rst_n`` falls, ``lk0_req_ready``, ``lk1_req_ready``,
+* From the 8th rising edge of ``clk`` after ``rst_n`` falls, ``lk0_req_ready``, ``lk1_req_ready``,
   ``up_req_ready``, ``lkP_rsp_valid`` and ``up_cpl_valid`` are all 0. They stay 0 until TABLE_READY is 1
   after the reset, and the valids until the block has accepted a new request.
 * In the cycles before that, the ports can still accept and answer. Lookups and updates accepted
-  but not answered by the 8th cycle are lost.
-* After ``rst_n`` rises, the slices sweep their tables (about 256 cycles). The readies stay 0 until
-  TABLE_READY is 1, and the table is then empty.
-* The APB side sees the core-in-reset flag. From at most 4 ``pclk`` cycles after ``rst_n`` falls until
+  but not answered by that edge are lost.
+* After ``rst_n`` rises, the slices sweep their tables (256 cycles). The readies stay 0 until
+  TABLE_READY is 1, and the table is then empty. They return at most 270 ``clk`` cycles after ``rst_n``
+  rises.
+* The APB side sees the core-in-reset flag. From the 4th rising ``pclk`` edge after ``rst_n`` falls until
   after the core logic has left reset, each access to a core register completes at once with
-  ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. The flag can stay set until a few ``pclk`` cycles after the
-  sweep has finished, and no later. An access already waiting when the flag rises either completes
-  normally or ends with ``apb_pslverr`` = 1. It never hangs.
+  ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. The flag clears at most 2 ``pclk`` cycles after the readies
+  return. An access already waiting when the flag rises either completes normally or ends with
+  ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. It never hangs.
 
 APB reset
 ~~~~~~~~~
@@ -651,7 +653,9 @@ APB reset
 ``presetn`` resets the APB side and its half of the handshake. It changes no register and does not
 disturb lookups or updates.
 
-* While the APB side is in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0.
+* While the APB side is in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. Until the reset
+  takes effect, at the third ``pclk`` edge after ``presetn`` falls, ``apb_pready`` can still end the
+  abandoned access.
 * An access in progress when ``presetn`` falls is abandoned. A write in it may or may not have taken
   effect. The core side finishes any access that it has started and returns to idle when it sees the
   request drop.
@@ -666,7 +670,8 @@ First cycle after a reset
   with ``apb_pslverr`` = 1 (the flag has not cleared yet) or completes normally, with SEED and the
   counters at their reset values.
 * An APB access whose setup phase falls in the first ``pclk`` cycle after ``presetn`` rises is held with
-  ``apb_pready`` = 0 until the APB side has left reset, and then completes normally.
+  ``apb_pready`` = 0 until the APB side has left reset, and then completes normally, or with
+  ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 while the core is in reset.
 
 Requests that meet
 ------------------

@@ -173,9 +173,11 @@ bucket. The steps are:
 1. Read the home window (one access). An insert of a key already present fails as a duplicate. A delete
    of a present key writes its bucket invalid (one access) and clears its bit in bitmap *h*. A delete of
    an absent key fails.
-2. Probe for the first free bucket *f* in *h* to *h* + 31, from the home window and up to three more
-   window reads (*h* + 8, *h* + 16, *h* + 24, which may be issued back to back). If none is free, the
-   insert fails, with nothing written.
+2. Probe for the first free bucket *f* in *h* to *h* + 31, from the home window and the windows at
+   *h* + 8, *h* + 16 and *h* + 24. The engine issues these reads behind the home read until a result
+   decides the update, so an insert reads *h* + 8 and *h* + 16 even when its home window decides it, and
+   *h* + 24 as well otherwise. A delete reads its home window only. If no bucket is free, the insert
+   fails, with nothing written.
 3. While (*f* − *h*) mod 2048 ≥ 8, make one displacement step:
 
    a. Read both bitmap rows that cover homes *f* − 7 to *f* − 1.
