@@ -592,6 +592,18 @@ their parasitics (``top_route_9.rst``), so their top slack figures are not compa
      - 0
      - 0
      - as slice-hold-7, top-trim-1, slice-eco-3 and top-eco-7
+   * - release run 6
+     - a1ac3e8
+     - both, both revisions
+     - clean ``make signoff RELEASE=1`` on the build machine that replaced release run 5's: SIGNOFF PASS
+       with the release bars at all four configurations, every own check passed
+     - +22.6, +9.4 (ECO +22.5, +9.2)
+     - 0
+     - +3.6, +6.2 (FF)
+     - 0
+     - 0
+     - every verdict and figures line, flat slack and ECO cell count as release run 5; DEFs not
+       compared, since release run 5's build folder is gone
    * - top-noise-1
      - work tree, not kept
      - ijiraq_flt
@@ -643,6 +655,8 @@ parasitics.
 
 ``excerpts/release_5_signoff.txt`` holds the verdict lines of release run 5, release 1.1's clean
 ``make signoff RELEASE=1`` of commit 626afa7, and of the project's own checks in it.
+``excerpts/release_6_signoff.txt`` holds those of release run 6, the same of commit a1ac3e8 on the build
+machine that replaced release run 5's.
 
 ``excerpts/top_route_14_clean_signoff.txt`` and ``excerpts/top_route_14_clean_top_rerun.txt`` hold the
 clean run of commit 331777b and the top's rerun without the stale pending row.
