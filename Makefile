@@ -633,6 +633,35 @@ bench-replays-fails: SIM_FILES := $(call bench_bad_files,replays_slice0_dropped)
 bench-replays-fails:
 	$(call bench_bad_run,replays_slice0_dropped,chain,REPLAYS reads [0-9]*. the slices signalled [0-9]* replays)
 
+# SCAN PORTS
+# Until scan insertion every scan output of the RTL is 0. A short bench of the top checks all of them
+# through both resets, in functional operation and in shift, and must fail the scan outputs tied high.
+SCAN_PORT_FILES = $(RTL) $(wildcard macros/*.sv) tb/models/icg_model.sv tests/tb_scan_ports.sv
+SCAN_PORT_BAD = $(BENCH_BAD)/scan_out_high
+
+.PHONY: scan-ports scan-ports-fails
+scan-ports: BENCH_TOP = tb_scan_ports
+scan-ports: SIM_FILES = $(SCAN_PORT_FILES)
+scan-ports:
+	mkdir -p $(OUT)/sim
+	$(call sim_command,) > $(OUT)/sim/scan_ports.log 2>&1; status=$$?; tail -n 2 $(OUT)/sim/scan_ports.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(OUT)/sim/scan_ports.log)" != "BENCH PASS" ]; then \
+		echo 'FAIL scan ports, see $(OUT)/sim/scan_ports.log'; exit 1; fi
+
+scan-ports-fails: BENCH_TOP = tb_scan_ports
+scan-ports-fails: SIM_FILES = $(patsubst rtl/%,$(SCAN_PORT_BAD)/rtl/%,$(SCAN_PORT_FILES))
+scan-ports-fails:
+	rm -rf $(SCAN_PORT_BAD)
+	mkdir -p $(SCAN_PORT_BAD)
+	cp -r rtl $(SCAN_PORT_BAD)/rtl
+	patch -s -d $(SCAN_PORT_BAD) -p1 < tests/cases/scan_out_high.patch
+	$(call sim_command,) > $(SCAN_PORT_BAD)/scan_ports.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || [ "$$(tail -n 1 $(SCAN_PORT_BAD)/scan_ports.log)" = "BENCH PASS" ]; then \
+		echo 'the scan port bench passed the scan outputs tied high'; exit 1; fi
+	grep -q 'scan_out is [0-9a-f]*ffffffffffffffff at .*, not 0' $(SCAN_PORT_BAD)/scan_ports.log || \
+		{ echo 'the scan port bench failed the scan outputs tied high without naming them'; exit 1; }
+	@echo 'the scan port bench failed the scan outputs tied high, as it must'
+
 # EARLY SIGN-OFF
 early: $(OUT)/3_gpl.def
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(OUT)/3_gpl.def
@@ -656,10 +685,10 @@ $(FLOORPLAN_PICTURE): $(OUT)/6_final.def $($(LEVEL)_BLOCK_DEFS) scripts/floorpla
 ci-flow:
 	$(MAKE) LEVEL=flt_slice gpl equiv check-floorplan check-floorplan-fails
 
-# Sources, bench, coverage and mutants at both levels, the slice through global placement with its
-# proof and its floorplan check, then the early sign-off of each level: the slice on its placed DEF
-# and the top on its synthesized netlist with the slice views taken from the placed slice, since CI
-# places only the slice.
+# Sources, bench, coverage and mutants at both levels, the scan port bench, the slice through global
+# placement with its proof and its floorplan check, then the early sign-off of each level: the slice
+# on its placed DEF and the top on its synthesized netlist with the slice views taken from the placed
+# slice, since CI places only the slice.
 CI_OUT = $(FLOW_BUILD)/ci
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
@@ -667,7 +696,7 @@ ci:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/flt_slice.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/flt_slice
 	signoff run signoff/ijiraq_flt.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/ijiraq_flt
-	$(MAKE) LEVEL=ijiraq_flt sim bench-step-fails bench-replays-fails
+	$(MAKE) LEVEL=ijiraq_flt sim bench-step-fails bench-replays-fails scan-ports scan-ports-fails
 	$(MAKE) REVISION=eco LEVEL=ijiraq_flt sim
 	$(MAKE) eco-proof
 	$(MAKE) ci-flow

@@ -719,12 +719,17 @@ Verification plan
 * Mutation testing runs from the first landing whose testbench passes, and coverage from RTL freeze. A
   surviving mutant gets a better test.
 * A scan shift simulation passes a pattern through each chain.
+* A short bench of the top RTL (``make scan-ports``) checks that all 80 ``scan_out`` bits are 0 before scan
+  insertion, at every clock edge and input change, through both resets, in functional operation and in
+  shift with capture cycles. The equivalence check takes the scan outputs off both designs and the scan
+  shift simulation runs on the stitched netlists, so neither of them sees the RTL's tie. The bench must
+  fail a copy of the RTL whose slice ties its scan outputs high.
 * The equivalence checker proves the last netlist of each flow equal to the RTL.
 * Flat timing across the hierarchy is checked with the slices' parasitics read into the top.
 * The sign-off command judges each level (slice and top, base and ECO revisions) against the limits of this
-  specification. CI runs its lock, design and bench groups on every landing, the flow through global
-  placement with the equivalence check of its netlist, the early checks of each level, and a script that
-  holds the placed design to the floorplan and scan targets.
+  specification. CI runs its lock, design and bench groups on every landing, the scan port bench, the flow
+  through global placement with the equivalence check of its netlist, the early checks of each level, and a
+  script that holds the placed design to the floorplan and scan targets.
 
 Model-checking results
 ~~~~~~~~~~~~~~~~~~~~~~
